@@ -261,7 +261,7 @@ Worked example: one hit on lane 1, region 3, with ``E = 200`` in bin 10 at fine 
 Throughput and latency
 ----------------------
 
-Each lane accepts one word per cycle while it fills a crossing. A crossing's histogram is searched while the next crossing fills, and a lane does not accept the first word of crossing n+1 until the search of crossing n-1 has read all of its bins. With crossings of 256 words per lane, back to back, and ``cluster_ready`` held high, the lanes accept one crossing every 256 cycles with no idle cycle on ``hit*_ready``. A shorter crossing waits at the lane input, so the interval between crossings on a lane is never less than 256 cycles.
+Each lane accepts one word per cycle while it fills a crossing. A crossing's histogram is searched while the next crossing fills, and a lane does not start to fill crossing n+1 until the search of crossing n-1 has read all of its bins. Up to a dozen words of crossing n+1 can be accepted before that and wait inside the lane, after which ``hit*_ready`` falls. With crossings of 256 words per lane, back to back, and ``cluster_ready`` held high, the lanes accept one crossing every 256 cycles with no idle cycle on ``hit*_ready``. A shorter crossing waits at the lane input, so the interval between crossings on a lane is never less than 256 cycles.
 
 The header of crossing n is sent some hundreds of cycles after the last word of crossing n has been accepted on both lanes. The latency is not fixed, and the testbench does not check it beyond a time-out. The output words of one crossing follow each other on consecutive cycles while ``cluster_ready`` is high.
 

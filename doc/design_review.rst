@@ -1,0 +1,99 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working concrete cases through it. A second reading of the plan added cases 12 to 17. Each row gives the failing case, the fix that went into the specification, and the test or run that covers it. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - The banks were never cleared after a core reset. The macros power up with any value, so the first hit of crossing 0 added to 0xFFFFFFFF and every bin saturated.
+     - serious
+     - Each lane writes zero to both banks (256 cycles) after reset, with ``hit*_ready`` low until done.
+     - ``core_reset``, and every run in gate-level simulation from all ones and random starts
+   * - 2
+     - The fill bypass compared region and bin without the bank. Crossing n's last hit to bin 73 of bank 0 (sum 1,300) and crossing n+1's first hit to bin 73 of bank 1 (E = 100) gave 1,400 in bank 1.
+     - serious
+     - In-flight sums carry the bank bit, and the compare includes it.
+     - ``same_bin``, and the bypass assertions in the RTL
+   * - 3
+     - A dropped hit took the crossing marker with it, so lane 0 merged two crossings and the lanes were paired one crossing apart from then on.
+     - serious
+     - A dropped hit with ``last`` goes on as a marker-only word.
+     - ``crossings``
+   * - 4
+     - A core reset between the two lanes' markers paired the lanes wrongly for good, and the lane word has no crossing number to detect it.
+     - serious
+     - The channel receivers share ``core_rst_n`` and restart both lanes at a crossing boundary. The interface and the integration notes state this.
+     - ``core_reset``
+   * - 5
+     - A fabric reset could put the bridge handshake out of step, so a later write was answered OKAY and never performed. A core reset of one or two cycles could be missed by a sampled status.
+     - serious
+     - The core side finishes an access whose request fell before its acknowledge without acknowledging. After its reset the slave waits for the acknowledge low for two cycles. The core reset status is set asynchronously in the fabric domain.
+     - ``fabric_reset``, ``core_reset``
+   * - 6
+     - The lanes did not fit the central band: about 328,000 um2 of lane cells in 480,000 um2 (68%, 72% with scan flops) before taps, repair and the tree.
+     - serious
+     - Macro halos of about 10 um, capture and clear registers in the outer channels, region units allowed into the east bay, and a redesign before RTL freeze if the band exceeds about 65%. The flow sets the core area itself.
+     - placement run: density map, global-route overflow and the floorplan check
+   * - 7
+     - The half-cycle SRAM read rests on a 25 C figure. The kit's other 256x32 macro gives 5.9 to 7.8 ns at 100 C, which would leave -2 to -4 ns, and sign-off cannot see it.
+     - serious
+     - Capture registers at the ``dout1`` pins with no logic before them. The specification states the tolerated access (about 4.5 ns at ss) and lists the risk.
+     - every timing run reports the path's slack as an estimate. Open as a risk of the macro
+   * - 8
+     - A five-bin window cannot make the local-maximum test, which needs H at b-3 to b+3.
+     - minor
+     - A three-bin sum feeds a five-entry window of W, and bin b is decided when bin b+3 arrives.
+     - ``peaks``
+   * - 9
+     - A threshold write landing between the two lanes' search starts searched one crossing with two thresholds.
+     - minor
+     - A new threshold is tagged with the first crossing that neither lane has started to search.
+     - ``skew``
+   * - 10
+     - Holding a calibration write for one cycle does not keep it off a read of the same channel read in two consecutive cycles.
+     - minor
+     - The write is held while its address equals that cycle's read address.
+     - ``skew``, and an assertion in the RTL
+   * - 11
+     - The plan's estimate (26,100 cells at ``PEAKS = 4``) cannot reach 36,000, and only about a quarter of it scales with ``PEAKS``.
+     - minor
+     - The first synthesis counts cells at ``PEAKS`` = 2, 4 and 6, and ``PEAKS`` is set nearest 36,000. The specification states which unit dominates.
+     - first synthesis, on both kits
+   * - 12
+     - SRAM read data can vanish before the capture register samples it. With the edge at the macro's read clock at 3.0 ns and at the capture register at 3.5 ns, the macro drops the data 0.5 ns early. Static timing checks hold against the previous edge and reports about 6 ns of slack.
+     - serious
+     - The clock tree delivers the edge to the capture registers before the macro's clock pin, by at least hold time plus variation at both corners, and a script of our own measures the difference on the routed database.
+     - not built yet: a check on the routed database, planned with the clock tree
+   * - 13
+     - A search stall just after a bank swap lost the last hits of the crossing: the search had read bin 0 before the last write, froze, and the next crossing's sums pushed the pending sum out of the three-deep bypass.
+     - serious
+     - Back-pressure stops only new search addresses. Issued reads complete with their bypass into a buffer that has room for all of them.
+     - ``backpressure``
+   * - 14
+     - The strict tie rule rejected genuine peaks. Energy 101 in bin 5 and 100 in bin 9 with a threshold of 50 gave one cluster of energy 201 instead of two.
+     - serious
+     - A bin passes when its window sum is above the threshold and at least equal to its four neighbours, unless one of the two bins before it is a candidate. The model follows the same rule.
+     - ``peaks``
+   * - 15
+     - The AHB slave used a core reset status that changes asynchronously to its clock, so its state registers could see the reset in different cycles, and a lost write could be answered OKAY.
+     - serious
+     - The status is caught in an asynchronously set flop and passed through two plain fabric flops before use. The core's request synchronizer resets to one.
+     - ``core_reset`` (a short core reset during an access)
+   * - 16
+     - An asynchronous core reset could corrupt a calibration word: a write's address and control registers cleared inside the macro's setup window, and nothing restores the calibration.
+     - serious
+     - Registers that drive an SRAM input, the gate enables and the bridge's core side use a synchronously asserted copy of the reset.
+     - ``core_reset`` checks the calibration after a reset during a write; the timing of the asynchronous case cannot be simulated at RTL
+   * - 17
+     - Two threshold writes during lane skew gave one crossing two thresholds, because the second write replaced the pending value before the lagging lane had loaded it.
+     - serious
+     - A write that arrives while only one lane has loaded the pending value is held in a second register until the other lane has loaded it.
+     - ``skew``
