@@ -261,7 +261,9 @@ Worked example: one hit on lane 1, region 3, with ``E = 200`` in bin 10 at fine 
 Throughput and latency
 ----------------------
 
-Each lane accepts one word per cycle while it fills a crossing. A crossing's histogram is searched while the next crossing fills, and a lane does not start to fill crossing n+1 until the search of crossing n-1 has read all of its bins. Up to a dozen words of crossing n+1 can be accepted before that and wait inside the lane, after which ``hit*_ready`` falls. With crossings of 256 words per lane, back to back, and ``cluster_ready`` held high, the lanes accept one crossing every 256 cycles with no idle cycle on ``hit*_ready``. A shorter crossing waits at the lane input, so the interval between crossings on a lane is never less than 256 cycles.
+Inside a lane, words are filled into the histogram one per cycle, in order. A crossing's histogram is searched while the next crossing fills. The search of crossing n starts once its last word has been filled and at least 256 cycles after the search of crossing n-1 started, and the first word of crossing n+1 is filled no earlier than that start. A lane holds at most 12 words that it has accepted and not yet filled, and ``hit*_ready`` is low while it cannot take more.
+
+With crossings of 256 words per lane, back to back, and ``cluster_ready`` held high, the lanes accept one crossing every 256 cycles with no idle cycle on ``hit*_ready``. A shorter crossing waits inside the lane, so the searches of successive crossings start at least 256 cycles apart.
 
 The header of crossing n is sent some hundreds of cycles after the last word of crossing n has been accepted on both lanes. The latency is not fixed, and the testbench does not check it beyond a time-out. The output words of one crossing follow each other on consecutive cycles while ``cluster_ready`` is high.
 
@@ -338,7 +340,7 @@ The calibration words are held in SRAM and are not cleared by any reset, so thei
 AHB-Lite responses
 ~~~~~~~~~~~~~~~~~~
 
-A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high (NONSEQ and SEQ are treated alike). IDLE and BUSY transfers get a zero-wait OKAY. ``ahb_hreadyout`` is high whenever no transfer is in progress.
+A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high (NONSEQ and SEQ are treated alike). IDLE and BUSY transfers get a zero-wait OKAY. ``ahb_hreadyout`` is high whenever no transfer is in progress, apart from the cycles after a fabric reset described under Resets.
 
 A transfer gets the two-cycle ERROR response, and has no effect, when:
 
@@ -365,7 +367,7 @@ While the core domain is in reset, the AHB slave answers every transfer with ERR
 Fabric reset
 ~~~~~~~~~~~~
 
-While ``hresetn`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY, and the slave takes no transfer. The core domain goes on with its traffic, and the registers keep their values. A transfer in progress when ``hresetn`` falls is either performed once, whole, or not at all (a read result is discarded). It never disturbs a later transfer. After ``hresetn`` rises, the slave starts no new access until the core domain has finished any such transfer. A transfer in the first cycle after the reset is taken and served, possibly with extra wait states.
+While ``hresetn`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY, and the slave takes no transfer. The slave leaves reset two or three ``hclk`` cycles after ``hresetn`` rises, and ``ahb_hreadyout`` is low during those cycles, so a transfer presented then waits until the slave can take it. This relies on ``ahb_hready`` following the TCC's ``ahb_hreadyout`` in those cycles (see the integration notes). The core domain goes on with its traffic, and the registers keep their values. A transfer in progress when ``hresetn`` falls is either performed once, whole, or not at all (a read result is discarded). It never disturbs a later transfer. After ``hresetn`` rises, the slave starts no new access until the core domain has finished any such transfer. A transfer in the first cycle after the reset is taken and served, possibly with extra wait states.
 
 Where requests meet
 -------------------
