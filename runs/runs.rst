@@ -1,0 +1,48 @@
+Runs
+====
+
+One row per run of the sky130 flow that decided something. Timing is the flow's own figure at ss_100C_1v60 (setup) and both corners (hold), before extraction, so it is not a sign-off figure. Area is the standard-cell area with taps and buffers. Records of each run are beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - p1
+     - b6c741b
+     - detailed placement
+     - -3.76
+     - -122.2
+     - +0.09
+     - not run
+     - not run
+     - not kept
+     - p1_place_abc.rst
+   * - p2
+     - b6c741b
+     - detailed placement
+     - +1.97
+     - 0
+     - +0.12
+     - not run
+     - not run
+     - 693,149
+     - p2_place_noabc.rst
+   * - r1
+     - b6c741b
+     - global route, stopped
+     - +0.26
+     - 0
+     - +0.15
+     - 18,113 at iteration 25, not converging
+     - not run
+     - not read
+     - r1_cts_grt.rst
