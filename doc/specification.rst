@@ -195,4 +195,44 @@ Budgets
 
 Clock skew is at most 0.6 ns and insertion delay at most 3.5 ns, counting the flops and the macros' clock pins. Hold is met at ss, 1.60 V, 100 C and at ff, 1.95 V, -40 C with 50 ps of uncertainty.
 
-The plan's cell estimate at ``PEAKS = 4`` is about 26,000 cells: 2,200 per lane for input, time correction, fill and bank control; 4,100 per lane for the region buffer pair (3,008 flops) and window; 3,200 per lane for the peak list and slots (about 700 per slot); 700 per lane for the cluster queue; 4,400 for the divider, sorter and output; and 1,300 for the AHB slave, bridge, registers and clock control. In this plan the region buffers, not the peak slots, are the largest unit, so ``PEAKS`` sets less of the area than the requirement suggests. The first synthesis counts the cells, ``PEAKS`` is set within 2 to 6 to come nearest 36,000, and the planned size is corrected if the count is still off, with no logic added or cut.
+The plan's cell estimate at ``PEAKS = 4`` is about 26,000 cells: 2,200 per lane for input, time correction, fill and bank control; 4,100 per lane for the region buffer pair (3,008 flops) and window; 3,200 per lane for the peak list and slots (about 700 per slot); 700 per lane for the cluster queue; 4,400 for the divider, sorter and output; and 1,300 for the AHB slave, bridge, registers and clock control. In this plan the region buffers, not the peak slots, are the largest unit, so ``PEAKS`` sets less of the area than the requirement suggests. The first synthesis (``make peaks-count``, ABC's delay script with the platform's adder map, hierarchy kept) counted these standard cells, both lanes together, SRAMs apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - ``PEAKS`` = 2
+     - ``PEAKS`` = 4
+     - ``PEAKS`` = 6
+   * - Lane input, time correction, fill and bank control
+     - 8,243
+     - 8,291
+     - 8,302
+   * - Region buffer pair and window
+     - 12,820
+     - 12,809
+     - 12,796
+   * - Peak list and peak slots
+     - 2,674
+     - 6,212
+     - 10,165
+   * - Cluster queue
+     - 1,145
+     - 2,215
+     - 2,997
+   * - Divider, sorter, arbiter and output
+     - 6,352
+     - 6,889
+     - 6,375
+   * - AHB slave, bridge, registers, clock and reset control
+     - 1,472
+     - 1,470
+     - 1,463
+   * - Total
+     - 32,706
+     - 37,886
+     - 42,098
+
+``PEAKS = 4`` comes nearest 36,000, 5% over it, so it stays. The region buffer pair is the largest unit and does not depend on ``PEAKS``, while each step of ``PEAKS`` adds about 2,600 cells, mostly in the peak slots. The count stands as measured, with no logic added or cut. The IHP netlist of the same RTL has 64,331 cells, because IHP has no enable flip-flop and each of the 7,304 enable registers needs its own multiplexer.
+
+The netlist that is placed is synthesized differently: without ABC's mapping pass and with no adder map, so that adders get carry lookahead (run p1 shows the ripple chains of the first mapping missing the clock by 3.76 ns). It has 58,053 cells, more and smaller, for about 4% more area.

@@ -47,7 +47,7 @@ Global routing did not converge. Total overflow over the extra iterations:
      - 6,053
      - 18,113
 
-Most of it (87 to 95%) was reported at zero capacity over the SRAMs, whose LEF obstructs 97 to 99% of met1 to met4, so it is where the router put what the channels could not carry. The overflow at non-zero capacity (764 to 1,111) lay in the south edge channel under lane 1's bank macros (horizontal) and in the vertical channel between bank 0 and bank 1, in both rows. The run was stopped at the 28th extra iteration, and no detailed routing was started.
+Most of it (87 to 95%) was reported at zero capacity over the SRAMs, whose LEF obstructs 97 to 99% of met1 to met4, so it is where the router put what the channels could not carry. The overflow at non-zero capacity (764 to 1,111) lay in the south edge channel under lane 1's bank macros (horizontal) and in the vertical channel between bank 0 and bank 1, in both rows. After the 30 extra iterations the router relaxed the clock nets' spacing rules and started another round, which ended its 25th iteration with 20,224 of overflow. The run was stopped there, after 90 minutes of global routing, and no detailed routing was started.
 
 Cause and next step: every signal between the band and an edge channel must pass through a 61 um vertical channel or the west channel, since nothing crosses a macro. The outputs of the capture registers beside each macro's read data pins (32 bits for each of the six macros) and the scan and control nets all do, and the placer also fills the vertical channels with logic. The fix to try next keeps the channels for the capture registers and through-routes (soft blockages over their centres) and widens the channels that overflowed, taking the room from the central band, which is 429 um tall against the plan's 300 um.
 

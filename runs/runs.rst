@@ -42,7 +42,7 @@ One row per run of the sky130 flow that decided something. Timing is the flow's 
      - +0.26
      - 0
      - +0.15
-     - 18,113 at iteration 25, not converging
+     - 20,224 after 55 iterations, not converging
      - not run
      - not read
      - r1_cts_grt.rst

@@ -1,0 +1,191 @@
+# tcc build: kit copies, the sky130hd flow and the project's own checks
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+ROOT := $(abspath $(dir $(firstword $(MAKEFILE_LIST))))
+BUILD := $(ROOT)/build
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+PYTHON ?= python3
+NUM_CORES ?= 8
+export PDK_ROOT
+
+KIT := $(BUILD)/kit/sky130
+KIT_FILES := $(KIT)/sky130_sram_1kbyte_1rw1r_32x256_8.lib $(KIT)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+
+# The design sources: the common RTL and the sky130 wrappers
+TCC_RTL_FILES ?= $(sort $(wildcard $(ROOT)/rtl/*.sv)) $(sort $(wildcard $(ROOT)/rtl/sky130/*.sv))
+
+# ORFS keeps its results, logs and reports under WORK
+WORK ?= $(BUILD)/tcc
+FLOW_VARIANT ?= base
+RESULTS := $(WORK)/results/sky130hd/tcc/$(FLOW_VARIANT)
+REPORTS := $(WORK)/reports/sky130hd/tcc/$(FLOW_VARIANT)
+LOGS := $(WORK)/logs/sky130hd/tcc/$(FLOW_VARIANT)
+STAMPS := $(WORK)/stamps/$(FLOW_VARIANT)
+
+# ORFS_ARGS takes extra ORFS settings for a trial variant, for example
+# make place FLOW_VARIANT=trial ORFS_ARGS="PLACE_DENSITY=0.55"
+ORFS_ARGS ?=
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(ROOT)/flow/sky130/config.mk \
+	WORK_HOME=$(WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) \
+	TCC_ROOT=$(ROOT) TCC_KIT=$(KIT) TCC_RTL_FILES="$(TCC_RTL_FILES)" $(ORFS_ARGS)
+
+OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
+
+# Stage inputs, by content
+CONFIG := $(ROOT)/flow/sky130/config.mk
+SDC := $(ROOT)/flow/sdc/tcc.sdc
+HOOKS := $(ROOT)/flow/sky130
+TOOLS := $(shell command -v yosys openroad)
+SYNTH_INPUTS = $(TCC_RTL_FILES) $(CONFIG) $(KIT_FILES) $(TOOLS)
+FLOORPLAN_INPUTS = $(CONFIG) $(SDC) $(addprefix $(HOOKS)/,macros.tcl tapcell.tcl capture_placement.tcl place_near.tcl channels.tcl pdn.tcl scan_replace.tcl clock_gates.tcl)
+PLACE_INPUTS = $(CONFIG) $(SDC) $(addprefix $(HOOKS)/,scan_stitch.tcl pins.tcl padding.tcl detail_place.tcl supplies.tcl)
+CTS_INPUTS = $(CONFIG) $(SDC) $(addprefix $(HOOKS)/,padding.tcl post_cts.tcl supplies.tcl)
+ROUTE_INPUTS = $(CONFIG) $(SDC) $(addprefix $(HOOKS)/,global_route.tcl padding.tcl supplies.tcl)
+
+# A stage's hash file is rewritten only when the content of its inputs or the
+# settings change, so checkout dates never cause a rerun. Comment lines of
+# scripts and settings are left out of the hash.
+define write_hash
+	@mkdir -p $(dir $@)
+	@{ for file in $(1); do \
+		case $$file in \
+		*.tcl|*.sdc|*.mk|*/Makefile|*.sh) echo "$$(grep -v '^[[:space:]]*#' $$file | sha256sum | cut -c1-64)  $${file#$(ROOT)/}" ;; \
+		*) echo "$$(sha256sum < $$file | cut -c1-64)  $${file#$(ROOT)/}" ;; \
+		esac; done; echo "NUM_CORES=$(NUM_CORES) $(ORFS_ARGS) $(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+.PHONY: all kit synth floorplan place ci-place cts route gds signoff \
+	check-floorplan check-floorplan-selftest floorplan-size clean-flow FORCE
+.DEFAULT_GOAL := place
+
+all: place
+
+# Kit
+kit: $(STAMPS)/kit.done
+
+$(STAMPS)/kit.hash: FORCE
+	$(call write_hash,$(ROOT)/scripts/kit/setup_sky130.sh,$(PDK_ROOT))
+
+$(STAMPS)/kit.done: $(STAMPS)/kit.hash
+	$(ROOT)/scripts/kit/setup_sky130.sh $(KIT)
+	@touch $@
+
+$(KIT_FILES): $(STAMPS)/kit.done
+
+# Synthesis
+synth: $(STAMPS)/synth.done
+
+$(STAMPS)/synth.hash: FORCE | rtl-present
+	$(call write_hash,$(SYNTH_INPUTS),)
+
+$(STAMPS)/synth.done: $(STAMPS)/synth.hash $(STAMPS)/kit.done
+	rm -f $(RESULTS)/1_* $(RESULTS)/clock_period.txt
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	@touch $@
+
+.PHONY: rtl-present
+rtl-present:
+	@test -n "$(strip $(TCC_RTL_FILES))" || { echo "no RTL found under rtl/"; exit 1; }
+
+# Floorplan: outline, SRAM rows, taps, grid, scan flops and clock gates
+floorplan: $(STAMPS)/floorplan.done
+
+$(STAMPS)/floorplan.hash: FORCE
+	$(call write_hash,$(FLOORPLAN_INPUTS),)
+
+# Synthesis reads no timing constraint but the clock period set in config.mk,
+# so the SDC enters here: ORFS's netlist database takes the current copy.
+$(STAMPS)/floorplan.done: $(STAMPS)/synth.done $(STAMPS)/floorplan.hash
+	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	@touch $@
+
+# Placement through detailed placement, repaired at both corners
+place: $(STAMPS)/place.done
+
+$(STAMPS)/place.hash: FORCE
+	$(call write_hash,$(PLACE_INPUTS),)
+
+$(STAMPS)/global_place.done: $(STAMPS)/floorplan.done $(STAMPS)/place.hash
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	@touch $@
+
+$(STAMPS)/place.done: $(STAMPS)/global_place.done
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	@touch $@
+
+# CI: through global placement, then the constraint, macro and supply checks
+ci-place: $(STAMPS)/global_place.done
+	$(MAKE) --no-print-directory ci-place-check
+
+.PHONY: ci-place-check
+ci-place-check:
+	@mkdir -p $(LOGS)
+	TCC_ROOT=$(ROOT) TCC_KIT=$(KIT) TCC_SDC_FILE=$(SDC) TCC_ODB=$(RESULTS)/3_3_place_gp.odb \
+		$(OPENROAD) $(HOOKS)/ci_checks.tcl 2>&1 | tee $(LOGS)/3_9_ci_checks.log
+
+# The gate must reject constraints with an unknown port and a missing clock
+.PHONY: ci-place-selftest
+ci-place-selftest: $(STAMPS)/global_place.done
+	@mkdir -p $(LOGS)
+	@if TCC_ROOT=$(ROOT) TCC_KIT=$(KIT) TCC_SDC_FILE=$(ROOT)/tests/cases/ci_checks_bad.sdc \
+		TCC_ODB=$(RESULTS)/3_3_place_gp.odb $(OPENROAD) $(HOOKS)/ci_checks.tcl > $(LOGS)/3_9_ci_checks_selftest.log 2>&1; then \
+		echo "ci_checks.tcl passed a bad SDC"; exit 1; fi
+	@grep -E "^(PASS|FAIL)" $(LOGS)/3_9_ci_checks_selftest.log
+	@for item in sdc_matches unconstrained_endpoints; do \
+		grep -q "^FAIL $$item" $(LOGS)/3_9_ci_checks_selftest.log || { echo "missing FAIL $$item"; exit 1; }; done
+	@echo "ci-place-selftest: the gate failed on the bad SDC as it must"
+
+# Clock tree
+cts: $(STAMPS)/cts.done
+
+$(STAMPS)/cts.hash: FORCE
+	$(call write_hash,$(CTS_INPUTS),)
+
+$(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.hash
+	$(ORFS) do-cts
+	@touch $@
+
+# Routing
+route: $(STAMPS)/route.done
+
+$(STAMPS)/route.hash: FORCE
+	$(call write_hash,$(ROUTE_INPUTS),)
+
+$(STAMPS)/route.done: $(STAMPS)/cts.done $(STAMPS)/route.hash
+	$(ORFS) do-route
+	@touch $@
+
+gds: route
+	@echo "gds: the finishing stage is not set up yet"; exit 1
+
+signoff: gds
+	@echo "signoff: runs once the layout is finished"; exit 1
+
+# Project checks
+check-floorplan:
+	$(PYTHON) $(ROOT)/scripts/check_floorplan.py --root $(ROOT) --results $(RESULTS)
+
+# The check must reject the bad case, on the mirrored macro and the layers at least
+check-floorplan-selftest: $(STAMPS)/kit.done
+	@mkdir -p $(WORK)
+	@if $(PYTHON) $(ROOT)/scripts/check_floorplan.py --root $(ROOT) \
+		--selftest $(ROOT)/tests/cases/floorplan_bad > $(WORK)/check_floorplan_selftest.txt; then \
+		cat $(WORK)/check_floorplan_selftest.txt; echo "check_floorplan.py passed a bad floorplan"; exit 1; fi
+	@cat $(WORK)/check_floorplan_selftest.txt
+	@for item in orientation_lane0 'pins west, north half' signal_layers scan_settings; do \
+		grep -q "^FAIL $$item" $(WORK)/check_floorplan_selftest.txt || { echo "missing FAIL $$item"; exit 1; }; done
+	@echo "check-floorplan-selftest: the check failed on the bad case as it must"
+
+floorplan-size:
+	$(PYTHON) $(ROOT)/scripts/floorplan_size.py --root $(ROOT) --results $(RESULTS)
+
+clean-flow:
+	rm -rf $(WORK)
+
+-include $(ROOT)/mk/*.mk

@@ -1,0 +1,151 @@
+TCC floorplan on sky130hd
+=========================
+
+The six SRAMs take most of the outline, so we place them first and give the logic what is left. Lane 0's three macros form a row along the north edge and lane 1's a row along the south edge, each ordered calibration, bank 0, bank 1 from west to east. The lanes run west to east through the central band between the rows, lane 0 in its north half and lane 1 in its south half. The shared logic sits in the east bay, where the clusters leave, with the AHB slave, bridge and registers in its south part next to the AHB pins. The flow's hooks in ``flow/sky130`` build all of this by query, and ``scripts/check_floorplan.py`` holds the result to the figures below.
+
+Outline
+-------
+
+Utilization is read as the plan reads it: standard-cell area at the floorplan stage, with every flip-flop already a scan flip-flop and before taps, repair buffers and the clock tree, over the core area less the macros. The target is 45% in a core 1.5 times as wide as tall. ORFS's ``CORE_UTILIZATION`` counts the macros, so the flow sets ``DIE_AREA`` and ``CORE_AREA`` itself and ``scripts/floorplan_size.py`` (``make floorplan-size``) recomputes them from the synthesized netlist.
+
+The synthesis of the current RTL gives these figures (``make synth`` with the settings in ``flow/sky130/config.mk``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Standard cells, flip-flops counted as scan flip-flops
+     - 658,144 um2 (13,145 flip-flops)
+   * - Six SRAMs of 479.78 x 397.5 um
+     - 1,144,275 um2
+   * - Free area at 45%
+     - 1,462,542 um2
+   * - Core area
+     - 2,606,817 um2
+   * - Core, 4,299 sites by 485 rows
+     - 1,977.54 x 1,319.20 um (aspect 1.499)
+   * - Die, core plus 10.12 um at the sides and 10.88 um at top and bottom
+     - 1,997.78 x 1,340.96 um
+
+The plan's estimate was 420,000 um2 of cells and a core of about 1,765 x 1,177 um. The RTL came out 57% larger, so the outline grew. The macro rows keep their sizes and channels, and the extra width and height go to the east bay and the central band, which hold the logic. When the RTL changes, ``make floorplan-size`` prints the new ``DIE_AREA`` and ``CORE_AREA`` and fails if the committed core differs by more than 2%.
+
+Macros and channels
+-------------------
+
+Across the core, from west to east (figures as placed, in um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - West channel
+     - Calibration
+     - Channel
+     - Bank 0
+     - Channel
+     - Bank 1
+     - East bay
+   * - 40.51
+     - 479.78
+     - 61.18
+     - 479.78
+     - 61.18
+     - 479.78
+     - 375.33
+
+From south to north: a 40.95 um edge channel, the south row (397.5), the central band (442.98), the north row (397.5) and a 40.27 um edge channel.
+
+The vertical channels are asked for at 61 um so that they stay at 60 um or more after ``place_macro`` moves each macro by up to half a met4 pitch to put its pins on tracks. They carry the port 0 address and control pins on each macro's left side and ``csb1`` and ``addr1[3:1]`` on its right side. The north row is R0 and the south row MX, so every macro turns its bottom edge, with port 0 and ``addr1[7:4]``, toward the band. The read data ``dout1`` and ``clk1`` then face the core edge, and the wrapper's read capture registers (``read_data_q``) sit in the 40 um edge channels next to those pins. The calibration RAMs' read-back registers (``port0_read_data_q``) take ``dout0`` on the band side. Both take the macro's output with no logic in between, because the data is valid only from the falling-edge access to the next rising edge.
+
+``flow/sky130/capture_placement.tcl`` fixes each macro's 32 ``read_data_q`` registers (named ``read_data`` in the netlist) under their ``dout1`` pins, in the three rows nearest the macro, with their enable register beside them. The rest of the strip between the macro and the core edge gets a soft placement blockage over the macro's width, so the strip ends above the vertical channels stay open. Without it the placer filled the strips with lane logic and with the bridge, whose nets could reach the band only by crossing a macro (met1 to met4 are blocked there), and global routing of the first placement overflowed 5,749 times over the macros, out of 6,197 in all. A hard blockage would leave the taps and the fixed registers outside any legal row, and an exclusive region per strip made global placement diverge (GPL-0307).
+
+The vertical channels, the west channel and the strip ends above them get soft blockages as well (``flow/sky130/channels.tcl``). They carry the macros' side pins and the routes between the band and the edge strips, and logic placed there had nets into other channels that the router could only take across a macro. With the strips alone reserved, global routing still overflowed 2,543 times over the macros. The soft blockages keep global placement out, while legalization and repair buffers may still use the channels.
+
+Every macro has a 10 um halo. ``tapcell -halo_width_x/-halo_width_y`` cuts the rows back to it, so no cell lies closer to a macro. The channels themselves keep their rows and are not keep-outs. A 30 um strip of rows remains in each edge channel and a 41 um strip in each vertical channel, both long enough for taps every 28 um.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Region
+   * - ``core_clk``, ``core_rst_n``
+     - West
+     - Middle, within 8 um of the die's centre line
+   * - ``hit0_*``
+     - West
+     - North half, 12 to 140 um above the centre line, beside lane 0's input buffer
+   * - ``hit1_*``
+     - West
+     - South half, 12 to 140 um below the centre line
+   * - ``cluster_*``
+     - East
+     - Within 100 um of the centre line, beside the output stage
+   * - ``ahb_*``, ``hclk``, ``hresetn``, ``scan_*``, ``test_mode``
+     - South
+     - East end, under the bay (from 10 um east of bank 1's halo)
+
+Signal pins are on met3 (west and east) and met2 (south). ``flow/sky130/pins.tcl`` sets the regions and ORFS's ``place_pins`` orders the pins inside them after the first global placement.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width
+     - Pitch
+   * - met1
+     - Cell rails
+     - 0.48 um
+     - 2.72 um (every row)
+   * - met4
+     - Upright straps, stopped at the macros
+     - 1.6 um
+     - 27.14 um (59 sites)
+   * - met5
+     - Flat straps across the whole die, with the block's supply pins
+     - 1.6 um
+     - 27.2 um (10 rows)
+
+Each macro's ``vccd1`` and ``vssd1`` ring has upright met4 sides, and the met5 straps that cross them are joined to them by a macro grid. Signals stay on met1 to met4.
+
+The straps are sized for the specification's 3% static drop (54 mV at 1.8 V). As a working figure we take 100 mW for the block, of which 30 mW are the six SRAMs at 5 mW, so each rail carries about 56 mA. A 1.6 um met5 strap across the 1,998 um die has 36 ohm at 0.0285 ohm per square, and the 49 straps of each net share the current, 1.1 mA each. Fed from both ends and loaded evenly, a strap drops I R / 8, about 5 mV. The met4 and met1 segments between straps add well under 1 mV, so the estimate is about 6 mV, a tenth of the limit. The figure that counts is sign-off's, from the real workload and the real feed points.
+
+Clocks
+------
+
+``core_clk`` enters at the middle of the west edge. The three core root gates (``u_lane0_gate``, ``u_lane1_gate``, ``u_shared_gate``, sky130_fd_sc_hd__sdlclkp_4) are placed and fixed by ``flow/sky130/clock_gates.tcl`` at the centre of the die, so each gated branch starts at the same point and the tree can balance them against the SRAM clock pins in both rows. The fabric clock mux ``u_hclk_mux`` and the fabric gate ``u_ahb_gate`` stand in the south part of the east bay, next to the ``hclk`` pin and the AHB slave.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Lower-left corner (um)
+   * - ``u_lane0_gate/u_cell``
+     - (992.68, 674.56)
+   * - ``u_lane1_gate/u_cell``
+     - (992.68, 666.40)
+   * - ``u_shared_gate/u_cell``
+     - (1,004.64, 669.12)
+   * - ``u_hclk_mux/u_cell``
+     - (1,896.58, 27.20)
+   * - ``u_ahb_gate/u_cell``
+     - (1,907.62, 27.20)
+
+The die's centre is at (998.89, 670.48).
+
+Scan
+----
+
+``flow/sky130/scan_replace.tcl`` turns every flip-flop into the scan flip-flop of its own family and drive before the floorplan is measured, with ``SCE`` on ``scan_en``. After the first global placement ``flow/sky130/scan_stitch.tcl`` builds eight chains by location: seven on ``core_clk``, cut to equal length from the core flip-flops ordered by clock-gate branch and from west to east, and one on the fabric clock. Inside a chain the flip-flops follow a serpentine through their region. A chain never ends on a synchronizer's ``first_stage_q``, and falling-edge flip-flops, if any, lead their chain. The RTL ties ``scan_out`` low, and the stitching moves each ``scan_out`` port to its chain's last flip-flop.
+
+Measured at placement
+---------------------
+
+PLACEMENT_RESULTS

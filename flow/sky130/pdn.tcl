@@ -1,0 +1,27 @@
+# Supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VPWR$} -power
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VPB$}
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^vccd1$}
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VGND$} -ground
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VNB$}
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^vssd1$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# met4 straps run upright and stop at the SRAMs, met5 straps run across the
+# whole die and carry the block's supply pins. The floorplan document derives
+# the widths and pitches (Power grid).
+define_pdn_grid -name core -voltage_domains CORE -pins met5
+add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
+add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 27.14 -offset 13.57
+add_pdn_stripe -grid core -layer met5 -width 1.6 -pitch 27.2 -offset 13.6
+add_pdn_connect -grid core -layers {met1 met4}
+add_pdn_connect -grid core -layers {met4 met5}
+
+# SRAM rings
+# Each macro's vccd1 and vssd1 ring has upright met4 sides, which the met5
+# straps cross and join.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::env(TCC_SRAM) \
+    -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
+add_pdn_connect -grid sram -layers {met4 met5}

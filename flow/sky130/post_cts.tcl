@@ -1,0 +1,18 @@
+# Timing repair once the tree stands
+# The port budgets count from the registers' mean clock arrival, which only
+# exists after the tree, so the SDC is read again here with the tree marked
+# as built. ORFS has unset SDC_FILE by this stage, hence TCC_SDC_FILE.
+source $::env(TCC_HOOKS)/padding.tcl
+set ::clock_tree_built 1
+read_sdc $::env(TCC_SDC_FILE)
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_worst_slack -min
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+source $::env(TCC_HOOKS)/supplies.tcl
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
