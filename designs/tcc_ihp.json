@@ -19,7 +19,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 30,
+    "seconds": 5,
     "plusargs": [
       "+test=workload",
       "+test=same_bin",
