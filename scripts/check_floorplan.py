@@ -266,8 +266,14 @@ def check_macros(check, data):
         for b in boxes.values():
             if c[0] < b[2] + halo and c[2] > b[0] - halo and c[1] < b[3] + halo and c[3] > b[1] - halo:
                 intruding_cells.append(inst["name"])
-    check.item("halo_keepout", intruding_rows == 0 and not intruding_cells,
-               f"{intruding_rows} rows and {len(intruding_cells)} cells within {HALO} um of a macro")
+    # Global placement is not legal yet, so only the rows are judged there.
+    if data.get("legal", True):
+        check.item("halo_keepout", intruding_rows == 0 and not intruding_cells,
+                   f"{intruding_rows} rows and {len(intruding_cells)} cells within {HALO} um of a macro")
+    else:
+        check.item("halo_keepout", intruding_rows == 0,
+                   f"{intruding_rows} rows within {HALO} um of a macro; cells are judged after legalization, "
+                   f"not at global placement ({len(intruding_cells)} there now)")
 
     # Channels and edge strips kept free of logic by soft blockages
     soft = [[microns(v, data) for v in b["box"]] for b in data.get("blockages", []) if b["soft"]]
@@ -457,6 +463,7 @@ def main():
                 return 1
             print(f"checking {placed}, utilization from {first}")
             data = dump(placed, None, sram_lef)
+            data["legal"] = not placed.endswith("3_3_place_gp.odb")
             floorplan = dump(first, None, sram_lef) if first else None
         check_outline(check, data, floorplan)
         check_macros(check, data)
