@@ -103,9 +103,10 @@ set_max_delay -ignore_clock_latency $fabric_period -from [get_clocks core_clk] -
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
 # Raw resets
-# Both resets are asserted asynchronously and reach only their reset
-# synchronizers, so they are bounded by one period of their own domain and
-# have no hold requirement.
+# Both resets are asserted asynchronously and reach their reset
+# synchronizers. hresetn also holds ahb_hreadyout low, through one gate, while
+# the fabric synchronizer releases. Each is bounded by one period of its own
+# domain and has no hold requirement.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency $fabric_period -from [get_ports hresetn]
