@@ -60,8 +60,12 @@ export POST_PDN_TCL = $(TCC_HOOKS)/clock_gates.tcl
 
 # Place
 export TCC_SCAN_CHAINS = 8
-export PLACE_DENSITY = 0.60
-export GPL_ROUTABILITY_DRIVEN = 1
+# The channels are soft-blocked, so the band and the bay hold all the logic
+# at about 59% of their free area. Routability-driven placement read the
+# floorplan's layer adjustments, inflated cells by 39% and packed the band
+# until legalization failed (DPL-0036).
+export PLACE_DENSITY = 0.65
+export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 1
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TCC_HOOKS)/scan_stitch.tcl
