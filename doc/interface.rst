@@ -384,7 +384,7 @@ Where requests meet
    * - Hits of crossing n+2 to bins that the search of crossing n has not finished clearing
      - The hits see empty bins.
    * - Calibration write to a channel while hits of that channel are processed
-     - Each hit uses either the old or the new word, never a mixture (order free). Hits accepted after the write's OKAY response use the new word. The write is held while a hit reads the same channel, so it completes once no hit of that channel is read in a cycle.
+     - Each hit uses either the old or the new word, never a mixture (order free). Hits accepted after the write's OKAY response use the new word. The write is held while a hit reads the same channel, so it completes once no hit of that channel is read in a cycle. A write to a channel that no hit reads gets its OKAY within 16 ``hclk`` cycles of its address phase, whatever the traffic on the lanes.
    * - Calibration read of a channel while hits read it
      - The read returns the stored word.
    * - ``THRESHOLD`` write while crossings are being searched

@@ -30,14 +30,16 @@ Checks in every run
      - Each crossing gives a header and ``min(8, found)`` cluster words equal to the model's, in order, with the crossing number counted from 0 after a core reset
    * - Output handshake
      - A word offered with ``cluster_ready`` low stays valid and unchanged until taken. With ``cluster_ready`` high for four edges, the words of one crossing have no gap
-   * - Crossing interval
-     - When crossing n started right after the marker of crossing n-1, crossing n+1 is not accepted within 256 cycles of crossing n's first word
+   * - Lane hold
+     - The bench keeps the earliest fill schedule of each lane: one word per cycle, with a crossing's search starting after its last word and at least 256 cycles after the previous search, and a crossing's first word filled no earlier than that start. A lane never holds more than 12 accepted words ahead of this schedule
    * - Core reset
      - ``hit0_ready``, ``hit1_ready`` and ``cluster_valid`` are low 0.1 ns after ``core_rst_n`` falls and at every edge while it is low. Neither ready rises within 240 cycles of the release, because the clear of 256 entries is specified at about 260 cycles
    * - Fabric reset
      - ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY 0.1 ns after ``hresetn`` falls and at every edge while it is low
    * - AHB responses
      - ERROR takes two cycles. Illegal size, alignment or address, and a transfer during a core reset, get ERROR. A transfer whose data phase meets a falling core reset gets ERROR. A transfer within 8 ``hclk`` cycles after the core reset ends may get ERROR, and any other gets OKAY. IDLE and BUSY get a zero-wait OKAY. ``ahb_hreadyout`` is high with no transfer in progress. No transfer waits more than 200 cycles
+   * - Calibration write time
+     - A calibration write to a channel that no hit has read since the last core reset gets its OKAY within 16 ``hclk`` cycles of its address phase, as the TCC interface requires. Writes that may get ERROR near a core reset, and writes within 64 cycles of the end of a fabric reset, are left out. Each run prints how many writes it timed and the longest time
    * - Register reads
      - ``CONTROL``, ``THRESHOLD``, ``PEAKS`` and calibration words read what was last written. A ``STATUS`` bit reads 1 once its lane's ready has risen and 0 before
    * - Counters
@@ -48,7 +50,7 @@ Checks in every run
 Runs
 ----
 
-Each run is one entry of the bench's plusargs. The RTL runs take 0.05 to 0.4 s of processor time each.
+Each run is one entry of the bench's plusargs. The RTL runs take 0.04 to 0.45 s of processor time each, and 2.7 s together.
 
 .. list-table::
    :header-rows: 1
@@ -61,19 +63,19 @@ Each run is one entry of the bench's plusargs. The RTL runs take 0.05 to 0.4 s o
    * - ``same_bin``
      - Same-bin hits at distances 1 to 4, made of other hits or of idle cycles, bursts and alternating neighbours. Both sums saturate, and the energy sum reaches exactly 16,383 or passes it by one. The last four hits of a 303-word crossing and the first four of a 4-word crossing go to one bin, then the next crossing starts at once in region 7, bins 29 to 31, which the search clears last
    * - ``crossings``
-     - Short crossings back to back, marker-only crossings on either lane and on both, dropped hits with ``t`` of -1 and 512 and beyond, dropped hits carrying the marker on both lanes, words with neither hit nor last, crossings of 260 to 400 words, and calibration words with full gain, zero gain and the largest walk slope
+     - Short crossings back to back, marker-only crossings on either lane and on both, dropped hits with ``t`` of -1 and 512 and beyond, dropped hits carrying the marker on both lanes, words with neither hit nor last, crossings of 260 to 400 words, and calibration words with full gain, zero gain and the largest walk slope. Then 32 short crossings start 0 to 40 cycles after the lanes have drained, with ``hit*_valid`` toggling in the first words (alternating, in pairs, random, in bursts and with a late second word). Some of them arrive during a calibration read that wakes lane 0, and half are followed by two 20-word crossings that must wait for the search of the one before
    * - ``backpressure``
      - A stall of 3,000 cycles while eight crossings arrive, each with ``PEAKS`` clusters in every region, random ``cluster_ready`` at 25% and 75%, alternating ready, a stall that starts on the edge where both lanes swap banks while the next crossing of 200 words fills, and ready dropped while a header is offered
    * - ``peaks``
-     - The tie example (two clusters at peaks 4 and 9), the worked cluster example, a window plateau of nine bins (candidates 9, 12 and 15), two equal bins, peaks at bins 0, 1, 30 and 31, the five-bin window trap of the Design review, peaks three and two bins apart, eight candidates with ties at the ``PEAKS`` cut, window sums equal to the threshold, thresholds 0, 49,148 and 65,535, more than eight clusters with energy ties across lanes, regions and peaks, and random sparse regions near the threshold
+     - The tie example (two clusters at peaks 4 and 9), the worked cluster example, a window plateau of nine bins (candidates 9, 12 and 15), two equal bins, peaks at bins 0, 1, 30 and 31, the five-bin window trap of the Design review, peaks three and two bins apart, eight candidates with ties at the ``PEAKS`` cut, window sums equal to the threshold, thresholds 0, 49,148 and 65,535, more than eight clusters with energy ties across lanes, regions and peaks, and random sparse regions near the threshold. The ranking is tested with pairs of cluster energies that first differ in one 4-bit group of the 19-bit energy, for every group. One lane sends one cluster of each of four pairs, and the other lane sends the partners 300 cycles later, one above or one below, so that each partner meets its pair at every place of the top eight. Large clusters are built from bins that fall away from bin 15 on both sides, which gives a single candidate. Equal energies in one region, where the higher peak has the larger window sum, and ties and near ties across lanes with lane 0 starting 100 to 400 cycles late, test the tie rules
    * - ``skew``
-     - Lane 1 starts five crossings 1,500 cycles behind lane 0. Then pairs of threshold writes, back to back and in quick succession, land while lane 0 is a crossing ahead, with three-peak ladders in two regions of each lane so that every threshold gives a different cluster count. Finally a calibration write meets 40 hits of its channel on consecutive cycles, on each lane, followed by hits after the OKAY and a read of the word while hits read it
+     - Lane 1 starts five crossings 1,500 cycles behind lane 0. Then pairs of threshold writes, back to back and in quick succession, land while lane 0 is a crossing ahead, with three-peak ladders in two regions of each lane so that every threshold gives a different cluster count. Then a calibration write meets 40 hits of its channel on consecutive cycles, on each lane, followed by hits after the OKAY and a read of the word while hits read it. Finally six crossings of 251 words per lane keep both lanes reading a hit in every cycle while fourteen writes and two reads go to one channel of each lane that no hit uses, so the write time bound is tested under full load
    * - ``core_reset``
-     - A core reset that falls between the two lanes' markers of a crossing while the output holds earlier crossings, ERROR responses during the reset, a hit word and a ``THRESHOLD`` write in the first cycle after it, ``STATUS`` during and after the clear, counters and registers after the reset, and calibration words kept. Core reset pulses of 4 ns, under one period, fall 1 to 4 ``hclk`` cycles into a calibration write and must give ERROR, and the word reads back old or new. One more pulse straddles a core clock edge during traffic
+     - A core reset that falls between the two lanes' markers of a crossing while the output holds earlier crossings, ERROR responses during the reset, a hit word and a ``THRESHOLD`` write in the first cycle after it, ``STATUS`` during and after the clear, counters and registers after the reset, and calibration words kept. Core reset pulses of 4 ns, under one period, fall 1 to 4 ``hclk`` cycles into a calibration write and must give ERROR, and the word reads back old or new. Sixteen resets fall 1 to 420 cycles after both lanes have ended a crossing of 248 words, while both searches run and after they end, with the clock gates free or held open by ``CONTROL``. Each is a 4 ns pulse or three periods long, and the first crossing after it must match the model. Eight more resets fall 0 to 7 ``hclk`` cycles into a calibration write that 60 consecutive hits of its channel hold back, on both lanes. After each, a first write to another channel must read back, the held word must read old or new, and the eight words whose address differs in one bit must be unchanged. One more pulse straddles a core clock edge during traffic
    * - ``fabric_reset``
      - A fabric reset during traffic, after which traffic and registers go on unchanged, a write presented during the reset that must not be taken, and writes and reads cut by ``hresetn`` 0 to 10 cycles into their data phase. Each is followed by a write and a read in the first cycles after the reset, which must be served, and the cut write must have been done whole or not at all
    * - ``registers``
-     - Reset values, read and write of every register, reserved bits, writes to ``STATUS`` and ``PEAKS``, every illegal size, misaligned addresses, the reserved range 0x020 to 0x7FC, IDLE, BUSY and unselected transfers, an address phase with ``ahb_hready`` low, twelve pipelined transfers with SEQ and an ERROR among them, calibration read-back on both lanes with every address bit in both states, counting and clearing the counters, and ERROR during a core reset
+     - Reset values, read and write of every register, reserved bits, writes to ``STATUS`` and ``PEAKS``, every illegal size, misaligned addresses, the reserved range 0x020 to 0x7FC, IDLE, BUSY and unselected transfers, an address phase with ``ahb_hready`` low, twelve pipelined transfers with SEQ and an ERROR among them, calibration read-back on both lanes with every address bit in both states, counting and clearing the counters, and ERROR during a core reset. The read-back is repeated with the lanes read in turn and writes between the reads, once with the clock gates held open and once during traffic
    * - ``random``
      - Seeds 1 and 2. Forty-eight crossings of 0 to 280 words with random gaps, words with no hit and dropped markers, lane skew up to 400 cycles, random calibration on a sixth of the channels, threshold writes during traffic (single and back to back), calibration writes during traffic to channels that no queued hit uses, and every ``cluster_ready`` pattern
 
@@ -95,7 +97,9 @@ Named cases
    * - Core reset status in the fabric domain
      - ``core_reset`` (ERROR during the reset, and the 4 ns pulses), ``registers``
    * - Core reset during a calibration write
-     - ``core_reset``, four positions in the data phase
+     - ``core_reset``, four positions in the data phase, and eight positions in a write held by hits of its channel
+   * - Calibration write under full load
+     - ``skew``, and the write time check in every run
 
 Design review findings
 ----------------------
@@ -134,6 +138,30 @@ The rows are numbered as in the Design review.
      - ``core_reset``, the short pulses during an access
    * - 16
      - ``core_reset`` checks the word after a pulse during a write. The timing of the macro's setup window cannot be simulated at RTL
+
+Mutants
+-------
+
+The mutant check of sign-off draws 30 mutants over the whole design and 20 more in control logic, and at least 26 and 14 of them must make some run fail. The table lists the six survivors of the first draw and what now answers them. With these tests the same draw gives 27 of 30 and 19 of 20. A survivor that no test reaches stays on the list with the reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Mutant
+     - Answer
+   * - ``sync_reset_first_q`` stuck at 0 in ``tcc_reset_control``, so the synchronously asserted copy of the core reset never asserts
+     - Caught by ``core_reset``. After a reset that falls one ``hclk`` cycle into a held calibration write on lane 1, a word reads back with the value of the channel whose address differs in bit 7
+   * - ``hit_read_address == address`` stuck at 1 in the lane 0 ``tcc_cal_access``, so a calibration write is held while any hit is read
+     - Caught by the write time check. Under full load in ``skew`` the writes to lane 0 wait 135 ``hclk`` cycles and more, and ``registers`` sees 181 cycles during traffic
+   * - ``port0_read_pending_q`` stuck at 1 in the lane 1 calibration RAM wrapper, so the port-0 read capture register reloads in every cycle
+     - Not caught, and we found no way to show it at the ports. The macro model makes its read port invalid 1 ns after every clock edge, so a reload in any cycle after the read would load an invalid word. With the clock gates held open by ``CONTROL``, and during traffic, every read-back of lane 1 in ``registers`` still returns the stored word. The read data is therefore taken from the register in the cycle after the read, and a later reload changes a value that nothing uses before the next read-back loads it again
+   * - ``taken`` without reset in the lane 0 ``tcc_region_unit``
+     - Not caught. Judging from the other mutants drawn in the region unit, the flag is loaded from the search on every edge of the lane clock, and the core reset clears the search, so a stale 1 would last only until the first edge in reset. The sixteen resets of ``core_reset`` across and after a running search, with the gates free and held open, are followed by first crossings that match the model. We found no input that shows it
+   * - ``count_q == 2'd2`` stuck at 1 in the load of ``head_q`` in the lane 0 ``tcc_input_buffer``
+     - Not caught by the toggling valid patterns after idle lanes, during a calibration read that wakes the lane and behind a waiting crossing, nor by the random and back-pressure runs. The interface gives no case that tells us whether the changed load can reach the lane, so this stays an open survivor
+   * - The ``>`` of one 4-bit group of the energy comparison stuck at 0 in ``tcc_sorter``
+     - Not caught by the pairs of ``peaks`` that differ first in each group at every place of the top eight, from either side and either lane first, nor by the tie and near-tie crossings. A comparison that the ranking never uses would explain it, but we cannot show that at the ports, so this stays an open survivor
 
 Not covered
 -----------

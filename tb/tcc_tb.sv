@@ -18,6 +18,9 @@ module tcc_tb;
     // the write, so hits in this many cycles before the address phase may use either word.
     localparam int CAL_OPTION_WINDOW = 64;
 
+    // Calibration write to a channel that no hit reads, from address phase to OKAY
+    localparam int CAL_WRITE_LIMIT = 16;
+
     localparam bit [11:0] CONTROL_ADDRESS = 12'h000;
     localparam bit [11:0] STATUS_ADDRESS = 12'h004;
     localparam bit [11:0] THRESHOLD_ADDRESS = 12'h008;
@@ -139,8 +142,13 @@ module tcc_tb;
 
     int     repeated_count = 0;
     int     kind_count[string];
+    int     cal_writes_timed = 0;
+    longint cal_write_longest = 0;
 
     function automatic void finish_run();
+        if (cal_writes_timed > 0)
+            $display("%0d calibration writes to channels that no hit reads, longest %0d hclk cycles",
+                     cal_writes_timed, cal_write_longest);
         if (repeated_count > 0)
             $display("%0d more errors of kinds already shown", repeated_count);
         if (error_count == 0 && repeated_count == 0)
@@ -227,6 +235,7 @@ module tcc_tb;
 
     bit [31:0] cal_committed[2][256];
     bit        cal_known[2][256];
+    bit        cal_read_by_hit[2][256];
     bit        cal_pending[2][256];
     bit [31:0] cal_pending_word[2][256];
 
@@ -235,6 +244,7 @@ module tcc_tb;
             for (int address = 0; address < 256; address++) begin
                 cal_committed[lane][address] = 32'd0;
                 cal_known[lane][address] = 1'b0;
+                cal_read_by_hit[lane][address] = 1'b0;
                 cal_pending[lane][address] = 1'b0;
                 cal_pending_word[lane][address] = 32'd0;
             end
@@ -386,6 +396,7 @@ module tcc_tb;
             hit.options = 1;
             hit.calibration[0] = cal_committed[lane][address];
             hit.calibration[1] = cal_committed[lane][address];
+            cal_read_by_hit[lane][address] = 1'b1;
             if (!cal_known[lane][address])
                 fail($sformatf("bench: hit on lane %0d channel %0d before its calibration word was loaded",
                                lane, address));
@@ -682,6 +693,8 @@ module tcc_tb;
         lane_first_time[0].delete();
         lane_first_time[1].delete();
         reset_fill();
+        foreach (cal_read_by_hit[lane, address])
+            cal_read_by_hit[lane][address] = 1'b0;
         output_open = 1'b0;
         output_words.delete();
         output_times.delete();
@@ -754,6 +767,7 @@ module tcc_tb;
         bit        response;
         bit [31:0] read_data;
         realtime   address_time;
+        longint    address_cycle;
         bit        in_reset;
         int        epoch;
         int        history_index;
@@ -789,6 +803,7 @@ module tcc_tb;
         op.response = 1'b0;
         op.read_data = 32'd0;
         op.address_time = 0.0;
+        op.address_cycle = 0;
         op.in_reset = 1'b0;
         op.epoch = 0;
         op.history_index = -1;
@@ -821,6 +836,7 @@ module tcc_tb;
 
         op = ahb_ops[index];
         op.address_time = $realtime;
+        op.address_cycle = hclk_cycle;
         op.in_reset = !core_rst_n;
         op.epoch = reset_epoch;
         if (is_transfer(op) && is_legal(op) && op.write && !op.in_reset) begin
@@ -951,6 +967,19 @@ module tcc_tb;
         endcase
     endfunction
 
+    // A write that no hit holds back is done within the bound
+    function automatic void check_write_time(ahb_op_t op);
+        longint taken;
+
+        taken = hclk_cycle - op.address_cycle;
+        cal_writes_timed++;
+        if (taken > cal_write_longest)
+            cal_write_longest = taken;
+        if (taken > CAL_WRITE_LIMIT)
+            fail($sformatf("write of %h took %0d hclk cycles from its address phase, no hit reads the channel",
+                           op.address, taken), "calibration write time");
+    endfunction
+
     // Response of a finished transfer against the interface rules, and its effect on the bench state
     function automatic void ahb_finished(int index, bit response, bit [31:0] data);
         ahb_op_t op;
@@ -985,6 +1014,10 @@ module tcc_tb;
             fail($sformatf("%s answered with OKAY, expected ERROR", name));
 
         if (!response) begin
+            if (op.write && op.address >= CAL0_ADDRESS && !may_error
+                && op.address_cycle - hresetn_rise_cycle > 4 * CAL_WRITE_LIMIT
+                && !cal_read_by_hit[cal_lane(op.address)][cal_channel(op.address)])
+                check_write_time(op);
             if (op.write)
                 apply_write(op);
             else

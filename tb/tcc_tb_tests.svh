@@ -190,6 +190,17 @@
     //------------------------------------------------------------------
     // Crossing shapes
 
+    // Gap before a word: alternating, pairs, random, bursts of three and a late second word
+    function automatic int toggle_gap(int pattern, int word);
+        case (pattern % 5)
+            0:       return word % 2;
+            1:       return (word % 4 >= 2) ? 1 : 0;
+            2:       return random_range(0, 2);
+            3:       return (word % 4 == 3) ? 2 : 0;
+            default: return (word == 1) ? random_range(1, 4) : 0;
+        endcase
+    endfunction
+
     task automatic test_crossings();
         start_run();
         load_identity_channels();
@@ -282,6 +293,42 @@
             stage_energy(lane, 1, 1, 1, 90);
         emit_crossing();
         wait_drain();
+
+        // valid toggling in the first words after the lanes have gone idle, some of them during a
+        // calibration read that wakes lane 0, and while a crossing waits for the search of the
+        // one before
+        for (int pass = 0; pass < 32; pass++) begin
+            int pattern;
+
+            wait_drain();
+            wait_cycles(random_range(0, 40));
+            pattern = pass % 5;
+            for (int lane = 0; lane < 2; lane++)
+                for (int word = 0; word < 3 + pass % 6; word++)
+                    stage_energy(lane, random_range(0, 7), random_range(0, 31), random_range(0, 15),
+                                 random_range(20, 200), toggle_gap(pattern, word));
+            if (pass % 4 == 2) begin
+                bit [31:0] data;
+
+                fork
+                    read_register(cal_address(0, 5), data);
+                    begin
+                        wait_cycles(random_range(0, 12));
+                        emit_crossing();
+                    end
+                join
+            end else
+                emit_crossing(0, (pass % 4 == 3) ? random_range(1, 6) : 0);
+            if (pass % 2 == 1)
+                for (int crossing = 0; crossing < 2; crossing++) begin
+                    for (int lane = 0; lane < 2; lane++)
+                        for (int word = 0; word < 20; word++)
+                            stage_energy(lane, random_range(0, 7), random_range(0, 31), random_range(0, 15),
+                                         random_range(1, 60), toggle_gap(pattern + crossing, word));
+                    emit_crossing();
+                end
+        end
+        wait_drain();
         check_counters();
     endtask
 
@@ -372,8 +419,23 @@
         emit_crossing();
     endtask
 
+    // One cluster of any energy up to 523,760. Bins are filled outwards from bin 15, each one
+    // lower than the last, so the window sums rise strictly to a single candidate.
+    function automatic void stage_cluster(int lane, int region, int energy);
+        for (int step = 0; step < 32 && energy > 0; step++) begin
+            int bin;
+            int part;
+
+            bin = (step % 2 == 1) ? 15 + (step + 1) / 2 : 15 - step / 2;
+            part = (energy > 16383 - step) ? 16383 - step : energy;
+            stage_energy(lane, region, bin, step % 16, part);
+            energy -= part;
+        end
+    endfunction
+
     task automatic test_peaks();
         int order[$];
+        int pairs[$];
 
         start_run();
         load_identity_channels();
@@ -465,6 +527,63 @@
                 stage_energy(lane, region, 3 + 3 * region, 7, (lane == 1 && region >= 4) ? 260 : 250);
         peaks_crossing(100);
 
+        // Four pairs of cluster energies, each pair differing first in one 4-bit group. One
+        // lane sends the first of every pair, the other lane starts 300 cycles later and sends
+        // the second, so each second cluster meets its partner at places 0, 2, 4 and 6 of the
+        // ranking, or 1, 3, 5 and 7 behind a larger cluster. The second is one above or one
+        // below its partner.
+        for (int group = 0; group < 5; group++)
+            for (int pass = 0; pass < 4; pass++) begin
+                int first_lane;
+                int offset;
+                int shift;
+                int coefficients[$];
+
+                first_lane = pass % 2;
+                offset = (pass == 0 || pass == 3) ? 1 : -1;
+                shift = pass / 2;
+                coefficients = (group == 4) ? '{6, 4, 3, 1} : '{14, 11, 7, 3};
+                if (shift == 1)
+                    stage_cluster(first_lane, 0, ((group == 4) ? 7 : 15) * (1 << (4 * group)) + 256);
+                foreach (coefficients[index]) begin
+                    int energy;
+
+                    energy = coefficients[index] * (1 << (4 * group)) + ((group <= 1) ? 256 : 0);
+                    energy -= (offset > 0) ? 1 : 0;
+                    stage_cluster(first_lane, index + shift, energy);
+                    stage_cluster(1 - first_lane, index, energy + offset);
+                end
+                wait_drain();
+                emit_crossing((first_lane == 0) ? 0 : 300, (first_lane == 1) ? 0 : 300);
+            end
+
+        // equal cluster energies in one region, where the higher peak has the higher window sum:
+        // the lower peak gets 200 in its window and 30 more three bins further down
+        pairs = '{3, 19, 3, 11, 3, 7, 20, 23};
+        for (int index = 0; index < 8; index += 2) begin
+            for (int lane = 0; lane < 2; lane++) begin
+                stage_energy(lane, 2 + lane, pairs[index] - 3, 1, 30);
+                stage_energy(lane, 2 + lane, pairs[index] + 1, 4, 200);
+                stage_energy(lane, 2 + lane, pairs[index + 1] + 1, 9, 230);
+            end
+            stage_energy(1, 6, pairs[index] + 1, 4, 230);
+            peaks_crossing(100);
+        end
+
+        // ties and near ties across lanes while lane 0 starts its crossing late
+        for (int pass = 0; pass < 4; pass++) begin
+            wait_drain();
+            write_threshold(100);
+            for (int region = 0; region < 8; region++) begin
+                int energy;
+
+                energy = 200 + 8 * region;
+                stage_energy(0, region, 12, 3, energy + ((region % 4 == pass) ? 1 : 0));
+                stage_energy(1, (region + pass) % 8, 12, 3, energy);
+            end
+            emit_crossing(100 + 100 * pass, 0);
+        end
+
         // random sparse regions near the threshold
         for (int crossing = 0; crossing < 6; crossing++) begin
             for (int lane = 0; lane < 2; lane++)
@@ -536,6 +655,42 @@
         wait_drain();
     endtask
 
+    // Writes to channels that no hit uses while both lanes read a hit every cycle
+    task automatic calibration_under_load();
+        int free_channel[2];
+        longint accepted;
+
+        free_channel = '{3 * 32 + 12, 6 * 32 + 20};
+        for (int crossing = 0; crossing < 6; crossing++) begin
+            for (int lane = 0; lane < 2; lane++) begin
+                for (int word = 0; word < 250; word++)
+                    stage_energy(lane, random_range(0, 7), random_range(0, 31), random_range(0, 15),
+                                 random_range(1, 8));
+                stage_energy(lane, crossing % 8, 12, 5, 300 + lane);
+                shuffle_staged(lane);
+            end
+            emit_crossing();
+        end
+        accepted = words_accepted[0];
+        while (words_accepted[0] < accepted + 300)
+            @(posedge core_clk);
+        for (int write = 0; write < 12; write++) begin
+            int lane;
+
+            lane = write % 2;
+            ahb_write(cal_address(lane, free_channel[lane]), $urandom());
+        end
+        ahb_ops.delete();
+        for (int lane = 0; lane < 2; lane++)
+            ahb_queue(1'b1, cal_address(lane, free_channel[lane]), $urandom());
+        for (int lane = 0; lane < 2; lane++)
+            ahb_queue(1'b0, cal_address(lane, free_channel[lane]), 32'd0);
+        ahb_run();
+        if (lanes_idle())
+            fail("bench: the lanes ran dry before the calibration writes under load ended");
+        wait_drain();
+    endtask
+
     task automatic test_skew();
         start_run();
         load_identity_channels();
@@ -569,6 +724,7 @@
         // calibration writes against consecutive reads of one channel, on each lane
         calibration_race(0, 2 * 32 + 7, IDENTITY_CAL, calibration_word('h600, 32, 100));
         calibration_race(1, 5 * 32 + 19, calibration_word('h700, 10, 20), calibration_word('hA00, 200, 0));
+        calibration_under_load();
         check_counters();
     endtask
 
@@ -624,11 +780,87 @@
         read_register(cal_address(0, address), data);
     endtask
 
+    // Reset some cycles after both lanes ended a full crossing, while its search runs
+    task automatic reset_during_search(int delay, real low_ns, bit gate_open);
+        int start_crossing;
+
+        ahb_write(CONTROL_ADDRESS, 32'(gate_open));
+        start_crossing = lane_crossing[0];
+        for (int lane = 0; lane < 2; lane++) begin
+            for (int region = 0; region < 8; region++)
+                stage_energy(lane, region, random_range(0, 31), random_range(0, 15), random_range(150, 400));
+            for (int word = 0; word < 240; word++)
+                stage_energy(lane, random_range(0, 7), random_range(0, 31), random_range(0, 15),
+                             random_range(1, 8));
+            shuffle_staged(lane);
+        end
+        emit_crossing();
+        short_traffic(1);
+        while (lane_crossing[0] <= start_crossing || lane_crossing[1] <= start_crossing)
+            @(posedge core_clk);
+        wait_cycles(delay);
+        @(posedge core_clk);
+        #(1.0 + 3.0 * (delay % 3));
+        core_reset(low_ns);
+        wait_ready_rise();
+
+        // the first crossing after the reset
+        for (int lane = 0; lane < 2; lane++)
+            for (int region = 0; region < 8; region++)
+                stage_energy(lane, region, random_range(0, 31), random_range(0, 15), random_range(150, 400));
+        emit_crossing();
+        short_traffic(1);
+        wait_drain();
+        check_counters();
+    endtask
+
+    // Reset while a calibration write waits for consecutive hits of its channel, then the words
+    // at every address one bit away and a first write after the reset. Channels with two or three
+    // bits set keep these addresses off the identity channels 0 and 31.
+    task automatic reset_during_held_write(int lane, int address, int delay_hclk, real low_ns);
+        longint accepted;
+        int fresh;
+        bit [31:0] data;
+
+        load_calibration(lane, address, IDENTITY_CAL);
+        for (int bit_index = 0; bit_index < 8; bit_index++)
+            load_calibration(lane, address ^ (1 << bit_index),
+                             32'h3C00_0000 + 32'(address ^ (1 << bit_index)));
+        for (int word = 0; word < 60; word++)
+            stage_hit(lane, address / 32, address % 32, 300, 100);
+        emit_crossing();
+        accepted = words_accepted[lane];
+        while (words_accepted[lane] < accepted + 4)
+            @(posedge core_clk);
+        ahb_ops.delete();
+        ahb_queue(1'b1, cal_address(lane, address), 32'h9000_0000 + 32'(delay_hclk));
+        @(posedge hclk);
+        fork
+            ahb_execute();
+            begin
+                repeat (delay_hclk) @(posedge hclk);
+                #3.0;
+                core_reset(low_ns);
+            end
+        join
+        wait_ready_rise();
+
+        fresh = address ^ 8'b1010_0011;
+        load_calibration(lane, fresh, 32'h0F0F_0000 + 32'(delay_hclk));
+        expect_register(cal_address(lane, fresh), 32'h0F0F_0000 + 32'(delay_hclk),
+                        "first calibration write after a core reset");
+        read_register(cal_address(lane, address), data);
+        for (int bit_index = 0; bit_index < 8; bit_index++)
+            read_register(cal_address(lane, address ^ (1 << bit_index)), data);
+    endtask
+
     task automatic test_core_reset();
         bit [31:0] data;
         int start_crossing;
         longint start_words;
         int waited;
+        int search_delays[$];
+        int channels[$];
 
         start_run();
         load_identity_channels();
@@ -707,6 +939,18 @@
             reset_during_write(100 + delay_hclk, 32'hA5A5_0000 + delay_hclk, delay_hclk);
             check_registers_after_reset();
         end
+
+        // resets while the searches run, with the clock gates free or held open
+        search_delays = '{1, 2, 5, 12, 40, 100, 180, 250, 254, 257, 260, 263, 267, 275, 300, 420};
+        foreach (search_delays[index])
+            reset_during_search(search_delays[index], (index % 2 == 0) ? 4.0 : 3.0 * core_period_ns,
+                                index % 3 == 1);
+
+        // resets while a calibration write is held by hits of its channel
+        channels = '{6, 10, 12, 21, 9, 18, 22, 13};
+        foreach (channels[index])
+            reset_during_held_write(index % 2, 32 * ((3 * index) % 8) + channels[index], index,
+                                    (index % 3 == 0) ? 4.0 : 60.0);
 
         // a short pulse alone, straddling a core clock edge, during traffic
         short_traffic(3);
@@ -981,6 +1225,36 @@
         emit_crossing();
         wait_drain();
         check_counters();
+
+        // read-back of both lanes in turn with the lane clocks running, with writes between the
+        // reads, first with the gates held open and then during traffic
+        ahb_write(CONTROL_ADDRESS, 32'd1);
+        for (int pass = 0; pass < 2; pass++) begin
+            if (pass == 1) begin
+                ahb_write(CONTROL_ADDRESS, 32'd0);
+                for (int crossing = 0; crossing < 2; crossing++) begin
+                    for (int lane = 0; lane < 2; lane++)
+                        for (int word = 0; word < 200; word++)
+                            stage_energy(lane, random_range(0, 7), random_range(0, 31), random_range(0, 15),
+                                         random_range(1, 8));
+                    emit_crossing();
+                end
+                wait_cycles(20);
+            end
+            ahb_ops.delete();
+            foreach (channels[index]) begin
+                ahb_queue(1'b0, cal_address(1, channels[index]), 32'd0);
+                ahb_queue(1'b0, cal_address(0, channels[index]), 32'd0);
+                if (index % 3 == 0) begin
+                    ahb_queue(1'b0, cal_address(1, channels[index]), 32'd0);
+                    ahb_queue(1'b1, cal_address(1, 200 + pass), $urandom());
+                    ahb_queue(1'b0, cal_address(1, channels[index]), 32'd0);
+                    ahb_queue(1'b1, cal_address(0, 200 + pass), $urandom());
+                end
+            end
+            ahb_run();
+        end
+        wait_drain();
 
         // ERROR during a core reset, and registers back to their reset values
         write_threshold(321);
