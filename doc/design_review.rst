@@ -41,12 +41,12 @@ The plan was reviewed against the requirements before design work, by working co
      - The lanes did not fit the central band: about 328,000 um2 of lane cells in 480,000 um2 (68%, 72% with scan flops) before taps, repair and the tree.
      - serious
      - Macro halos of about 10 um, capture and clear registers in the outer channels, region units allowed into the east bay, and a redesign before RTL freeze if the band exceeds about 65%. The flow sets the core area itself.
-     - placement run: density map, global-route overflow and the floorplan check
+     - placement runs p2 and p3: band 48.0% and 56.8%, east bay 62.1% and 59.8% (floorplan check); global route overflowed on p2 (run r1), so the finding is not closed
    * - 7
      - The half-cycle SRAM read rests on a 25 C figure. The kit's other 256x32 macro gives 5.9 to 7.8 ns at 100 C, which would leave -2 to -4 ns, and sign-off cannot see it.
      - serious
      - Capture registers at the ``dout1`` pins with no logic before them. The specification states the tolerated access (about 4.5 ns at ss) and lists the risk.
-     - every timing run reports the path's slack as an estimate. Open as a risk of the macro
+     - every timing run reports the path's slack as an estimate (+3.12 ns in p2, +4.48 ns in p3). Open as a risk of the macro
    * - 8
      - A five-bin window cannot make the local-maximum test, which needs H at b-3 to b+3.
      - minor

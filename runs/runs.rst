@@ -46,3 +46,13 @@ One row per run of the sky130 flow that decided something. Timing is the flow's 
      - not run
      - not read
      - r1_cts_grt.rst
+   * - p3
+     - b6c741b
+     - detailed placement
+     - +2.26
+     - 0
+     - +0.07
+     - not run
+     - not run
+     - 688,145
+     - p3_place_channels.rst

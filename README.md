@@ -2,31 +2,32 @@
 
 The time-histogram cluster concentrator (TCC) of our timing-layer front-end ASIC, ported from IHP SG13G2 to sky130 as a second source. It takes hits from 512 channels on two lanes, fills a time histogram per region for every accepted crossing, finds up to four peaks per region, builds a cluster around each peak and sends the eight highest-energy clusters of each crossing to the link formatter. The sky130 block runs at 80.16 MHz on sky130_fd_sc_hd with six sky130_sram_1kbyte_1rw1r_32x256_8 macros, and the same RTL above the per-kit wrappers is synthesized on IHP SG13G2 as the reference.
 
-![Placement p2](runs/images/p2_place.png)
+![Placement p3](runs/images/p3_place.png)
 
-Placement p2: the six SRAMs in grey, standard-cell density in blue (lane 0 in the north half of the band, lane 1 in the south half, shared logic in the east bay).
+Placement p3 (commit 7808194): the six SRAMs in grey, standard-cell density in blue. Lane 0 fills the north half of the central band and lane 1 the south half, the shared logic sits in the east bay, and the read capture registers sit in the thin strips at the macros' outer edges. The vertical channels are kept free for routing.
 
-**Status: not signed off.** The design is placed with timing met at the flow's own estimate, but the clock tree misses its skew and insertion targets and global routing does not converge, so no routed database, GDS or sign-off run exists yet. RTL freeze has not been declared.
+**Status: not signed off.** The design is placed with timing met at the flow's own estimate. On the previous floorplan the clock tree missed its skew and insertion targets and global routing did not converge, and the present floorplan (p3) has not yet been taken past placement, so no routed database, GDS or sign-off run exists yet. RTL freeze has not been declared.
 
 ## Targets and results
 
 | Target (specification) | Result | Source |
 |---|---|---|
-| Core clock 80.16 MHz (12.475 ns), setup at ss, 1.60 V, 100 C with OCV and 0.37 ns uncertainty | +1.97 ns worst setup slack at detailed placement (flow estimate, ideal clocks) | run p2, RTL b6c741b |
-| Fabric clock 50 MHz, 0.6 ns uncertainty | included in the figure above | run p2 |
-| Hold at ss and ff, 50 ps uncertainty | +0.12 ns at placement, +0.15 ns after the clock tree (flow estimates) | runs p2, r1 |
-| Half-cycle SRAM read path | +3.12 ns setup slack, an estimate (typical-only SRAM Liberty) | run p2 |
-| One accepted crossing of up to 512 hits every 256 cycles | `bench_crossing_cycles` = 256 | `signoff run signoff/tcc.toml --only design,bench`, commit fbfc5eb |
+| Core clock 80.16 MHz (12.475 ns), setup at ss, 1.60 V, 100 C with OCV and 0.37 ns uncertainty | +2.26 ns worst setup slack at detailed placement (flow estimate, ideal clocks) | run p3, RTL b6c741b |
+| Fabric clock 50 MHz, 0.6 ns uncertainty | included in the figure above | run p3 |
+| Hold at ss and ff, 50 ps uncertainty | +0.07 ns at placement (p3); +0.15 ns after the clock tree on p2 (r1); flow estimates | runs p3, r1 |
+| Half-cycle SRAM read path | +4.48 ns setup slack, an estimate (typical-only SRAM Liberty) | run p3 |
+| One accepted crossing of up to 512 hits every 256 cycles | `bench_crossing_cycles` = 256 | `signoff run signoff/tcc.toml --only design,bench`, commits fbfc5eb and 9714b25 |
 | About 36,000 cells, `PEAKS` 2 to 6 | 32,706 / 37,886 / 42,098 standard cells at `PEAKS` = 2 / 4 / 6 with ABC's delay mapping; `PEAKS` = 4 is nearest. 58,053 cells as placed, with lookahead adders | `make peaks-count`; run p2 |
-| Starting utilization 45%, outline 1.5 : 1 | core 1,977.5 x 1,319.2 um, set from the synthesized area at 45%; 47.3% at placement with taps and buffers | `doc/floorplan.rst`; run p2 |
+| Starting utilization 45%, outline 1.5 : 1 | core 1,977.5 x 1,319.2 um (aspect 1.499) from the synthesized area; 44.6% at the floorplan stage, 47.0% at placement with taps and buffers | `doc/floorplan.rst`; run p3 |
+| Band density at placement about 65% at most | central band 56.8%, east bay 59.8% (cells and taps) | `make check-floorplan` on run p3 |
 | Core clock skew 0.6 ns, insertion delay 3.5 ns | 4.50 ns skew, 5.75 ns insertion: **not met** | run r1 |
-| Signals on met1 to met4, power on met4 and met5 | global route overflow, not converging: **not met** | run r1 |
+| Signals on met1 to met4, power on met4 and met5 | global route overflow on p2, not converging: **not met**; p3 not yet routed | run r1 |
 | Idle standard-cell power at most 15% of full load | not measured | |
 | Static IR drop 3% per rail, 5 mW per SRAM | not measured | |
 | Sign-off (`signoff run signoff/tcc.toml`) | not run: no routed database | |
 | IHP port check: no negative slack at slow, 1.08 V, 125 C before layout | +5.39 ns (core_clk), +8.12 ns (hclk); 64,331 cells beside sky130's 37,892 | `make ihp-port-check` |
 | Testbench coverage 90% of lines and branches | 99.6% lines, 99.0% branches | `signoff run --only coverage` |
-| Mutants | 86.7% caught, 90.0% of control mutants | `signoff run --only mutants` |
+| Mutants | 27 of 30 caught, 19 of 20 control mutants; survivors listed in `doc/verification.rst` | `signoff run --only mutants`, commit 9714b25 |
 
 Every figure names the run that made it. Runs and their records are in `runs/`.
 
@@ -36,7 +37,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs, in three parallel groups: `signoff run signoff/tcc.toml --only lock,design,bench,mutants`; the sky130 flow through global placement with the constraint, macro and supply checks, then `signoff run --early` on the placed database and the project's floorplan check with its self-test; and the IHP synthesis with `signoff run --early`, the port check and its self-test. It prints one line per step and a closing `N passed, N failed`.
+It takes about 35 minutes on this machine and runs, in three parallel groups: `signoff run signoff/tcc.toml --only lock,design,bench,mutants`; the sky130 flow through global placement with the constraint, macro and supply checks, then `signoff run --early` on the placed database and the project's floorplan check with its self-test; and the IHP synthesis with `signoff run --early`, the port check and its self-test. It prints one line per step and a closing `N passed, N failed`.
 
 Other targets: `make place` (through detailed placement), `make cts`, `make route`, `make peaks-count`, `make floorplan-size`, `make check-floorplan`, `make reset-x-rtl`, `make reset-x-netlist`, `make scan-shift`, `make ihp-synth`, `make ihp-port-check`. Stages are saved under `build/` and rerun only when the content of their inputs changes.
 
