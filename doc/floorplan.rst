@@ -57,7 +57,7 @@ From south to north: a 40.95 um edge channel, the south row (397.5), the central
 
 The vertical channels are asked for at 61 um so that they stay at 60 um or more after ``place_macro`` moves each macro by up to half a met4 pitch to put its pins on tracks. They carry the port 0 address and control pins on each macro's left side and ``csb1`` and ``addr1[3:1]`` on its right side. The north row is R0 and the south row MX, so every macro turns its bottom edge, with port 0 and ``addr1[7:4]``, toward the band. The read data ``dout1`` and ``clk1`` then face the core edge, and the wrapper's read capture registers (``read_data_q``) sit in the 40 um edge channels next to those pins. The calibration RAMs' read-back registers (``port0_read_data_q``) take ``dout0`` on the band side. Both take the macro's output with no logic in between, because the data is valid only from the falling-edge access to the next rising edge.
 
-``flow/sky130/capture_placement.tcl`` fixes each macro's 32 ``read_data_q`` registers (named ``read_data`` in the netlist) under their ``dout1`` pins, in the three rows nearest the macro, with their enable register beside them. The rest of the strip between the macro and the core edge gets a soft placement blockage over the macro's width, so the strip ends above the vertical channels stay open. Without it the placer filled the strips with lane logic and with the bridge, whose nets could reach the band only by crossing a macro (met1 to met4 are blocked there), and global routing of the first placement overflowed 5,749 times over the macros, out of 6,197 in all. A hard blockage would leave the taps and the fixed registers outside any legal row, and an exclusive region per strip made global placement diverge (GPL-0307).
+``flow/sky130/capture_placement.tcl`` fixes each macro's 32 ``read_data_q`` registers (named ``read_data`` in the netlist) under their ``dout1`` pins, in the three rows nearest the macro, with their enable register beside them. The rest of the strip between the macro and the core edge gets a soft placement blockage. Without it the placer filled the strips with lane logic and with the bridge, whose nets could reach the band only by crossing a macro (met1 to met4 are blocked there), and global routing of the first placement overflowed 5,749 times over the macros, out of 6,197 in all. A hard blockage would leave the taps and the fixed registers outside any legal row, and an exclusive region per strip made global placement diverge (GPL-0307).
 
 The vertical channels, the west channel and the strip ends above them get soft blockages as well (``flow/sky130/channels.tcl``). They carry the macros' side pins and the routes between the band and the edge strips, and logic placed there had nets into other channels that the router could only take across a macro. With the strips alone reserved, global routing still overflowed 2,543 times over the macros. The soft blockages keep global placement out, while legalization and repair buffers may still use the channels.
 
@@ -143,9 +143,59 @@ The die's centre is at (998.89, 670.48).
 Scan
 ----
 
-``flow/sky130/scan_replace.tcl`` turns every flip-flop into the scan flip-flop of its own family and drive before the floorplan is measured, with ``SCE`` on ``scan_en``. After the first global placement ``flow/sky130/scan_stitch.tcl`` builds eight chains by location: seven on ``core_clk``, cut to equal length from the core flip-flops ordered by clock-gate branch and from west to east, and one on the fabric clock. Inside a chain the flip-flops follow a serpentine through their region. A chain never ends on a synchronizer's ``first_stage_q``, and falling-edge flip-flops, if any, lead their chain. The RTL ties ``scan_out`` low, and the stitching moves each ``scan_out`` port to its chain's last flip-flop.
+``flow/sky130/scan_replace.tcl`` turns every flip-flop into the scan flip-flop of its own family and drive before the floorplan is measured, with ``SCE`` on ``scan_en``. After the first global placement ``flow/sky130/scan_stitch.tcl`` builds eight chains by location: seven on ``core_clk``, cut to equal length from the core flip-flops ordered by clock-gate branch and from west to east, and one on the fabric clock. Inside a chain the flip-flops follow a serpentine through their region. Each synchronizer's ``first_stage_q`` is followed in its chain by its own second stage, so its output still feeds that one flip-flop and no chain ends on it. Falling-edge flip-flops, if any, lead their chain. The chain lengths are in ``scan_chains.txt`` in the run's reports (1,846 or 1,847 flip-flops in each core chain and 89 in the fabric chain). The RTL ties ``scan_out`` low, and the stitching moves each ``scan_out`` port to its chain's last flip-flop.
 
 Measured at placement
 ---------------------
 
-PLACEMENT_RESULTS
+These figures come from ``make place`` on the RTL as it stands, with the settings committed in ``flow/sky130/config.mk`` (NUM_CORES = 8, 34 minutes from synthesis to detailed placement, 22 of them in timing-driven global placement). Timing is at the slow corner with ideal clocks and placement parasitics, against the flow's own SDC, which leaves ``scan_en`` free. Every figure on an SRAM path rests on the macro's typical-only view and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - Utilization at the floorplan stage (``make check-floorplan``)
+     - 44.6%
+   * - Density after detailed placement, cells and taps
+     - central band 56.8%, east bay 59.8%
+   * - Instances, standard-cell area
+     - 78,324 (18,012 of them taps), 688,145 um2 with taps
+   * - Worst setup slack, ``core_clk``
+     - +2.26 ns (``scan_en`` to a scan enable pin), TNS 0
+   * - Worst setup slack, ``hclk``
+     - +6.91 ns
+   * - SRAM read, falling edge to ``read_data_q`` (estimate)
+     - +4.5 ns
+   * - Worst hold slack at the fast corner, before the tree
+     - +0.07 ns
+   * - Global route of the placed design, 30 congestion iterations
+     - no overflow; met1 53%, met2 50%, met3 46%, met4 19% used
+
+The floorplan reached this state over five placement runs of the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - 1
+     - ABC delay script, stock adder map
+     - Setup missed by 3.76 ns: full-adder chains in the region buffer (``core_clk`` needs 16.2 ns)
+   * - 2
+     - ABC area script, ``-noabc``, no adder map
+     - Setup met (10.5 ns), 4% more area; global route overflowed 6,197 times, 5,749 over the macros
+   * - 3
+     - Capture registers fixed at ``dout1``, edge strips soft-blocked
+     - Overflow 2,808, 2,543 over the macros, from logic in the vertical channels
+   * - 4
+     - Channels soft-blocked
+     - Routability-driven placement inflated cells by 39% and legalization failed (DPL-0036)
+   * - 5
+     - Routability-driven placement off, target density 0.65
+     - Setup met (10.2 ns), no global-route overflow
+
+Timing-driven global placement takes most of the run. Without it global placement took 36 s, but the resizer then needed 24 minutes and setup was missed by 11.8 ns, so it stays on.
+
+Not yet run: clock tree, detailed routing and sign-off timing with propagated clocks. The hold figure above has no clock skew in it.

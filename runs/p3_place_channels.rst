@@ -46,4 +46,4 @@ With the capture registers at the pins, the half-cycle SRAM read path lost its r
 
 The floorplan check (``scripts/check_floorplan.py``) passes every item on p3: utilization 44.6% at the floorplan stage, aspect 1.499, central band 56.8% and east bay 59.8% dense, no cell within the 10 um halos, and 12 soft blockages over the channels and edge strips.
 
-Not run on p3: the clock tree and global routing, which decide whether the channels now carry the band's traffic.
+Global routing of the placed p3 design, before any clock tree, ended after 30 congestion iterations with no overflow (met1 53%, met2 50%, met3 46%, met4 19% of their resources used), against 6,197 for the first floorplan of this kind (the TCC floorplan document gives the steps in between). Not run on p3: the clock tree, global routing with it, and detailed routing.

@@ -52,7 +52,7 @@ One row per run of the sky130 flow that decided something. Timing is the flow's 
      - +2.26
      - 0
      - +0.07
-     - not run
+     - 0 (before the clock tree)
      - not run
      - 688,145
      - p3_place_channels.rst

@@ -8,6 +8,7 @@ gds = "build/tcc/results/sky130hd/tcc/base/6_final.gds"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/kit/sky130/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[mode]]
 name = "func"
@@ -22,3 +23,14 @@ sdc = ["flow/sdc/tcc_shift.sdc"]
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched after global placement; the RTL ties scan_out low"
+
+# The SRAM Liberty sets a 0.04 ns limit on these pins that no cell meets.
+[[timing.macro_pin]]
+name = ["u_lane*/u_*_ram/u_macro/addr0*", "u_lane*/u_*_ram/u_macro/addr1*", "u_lane*/u_*_ram/u_macro/wmask0*"]
+reason = "the macro's 0.04 ns transition limit is below every driver of the kit; the SDC's limit applies"

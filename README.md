@@ -6,7 +6,7 @@ The time-histogram cluster concentrator (TCC) of our timing-layer front-end ASIC
 
 Placement p3 (commit 7808194): the six SRAMs in grey, standard-cell density in blue. Lane 0 fills the north half of the central band and lane 1 the south half, the shared logic sits in the east bay, and the read capture registers sit in the thin strips at the macros' outer edges. The vertical channels are kept free for routing.
 
-**Status: not signed off.** The design is placed with timing met at the flow's own estimate. On the previous floorplan the clock tree missed its skew and insertion targets and global routing did not converge, and the present floorplan (p3) has not yet been taken past placement, so no routed database, GDS or sign-off run exists yet. RTL freeze has not been declared.
+**Status: not signed off.** The design is placed with timing met at the flow's own estimate, and the present floorplan (p3) routes globally without overflow before the clock tree. On the previous floorplan the clock tree missed its skew and insertion targets, and the tree has not been rebuilt on p3, so no routed database, GDS or sign-off run exists yet. RTL freeze has not been declared.
 
 ## Targets and results
 
@@ -21,7 +21,7 @@ Placement p3 (commit 7808194): the six SRAMs in grey, standard-cell density in b
 | Starting utilization 45%, outline 1.5 : 1 | core 1,977.5 x 1,319.2 um (aspect 1.499) from the synthesized area; 44.6% at the floorplan stage, 47.0% at placement with taps and buffers | `doc/floorplan.rst`; run p3 |
 | Band density at placement about 65% at most | central band 56.8%, east bay 59.8% (cells and taps) | `make check-floorplan` on run p3 |
 | Core clock skew 0.6 ns, insertion delay 3.5 ns | 4.50 ns skew, 5.75 ns insertion: **not met** | run r1 |
-| Signals on met1 to met4, power on met4 and met5 | global route overflow on p2, not converging: **not met**; p3 not yet routed | run r1 |
+| Signals on met1 to met4, power on met4 and met5 | p3, global route before the clock tree: no overflow after 30 iterations (met1 53%, met2 50%, met3 46%, met4 19% used); p2 with its clock tree did not converge (run r1). No detailed routing yet | `doc/floorplan.rst`, runs p3 and r1 |
 | Idle standard-cell power at most 15% of full load | not measured | |
 | Static IR drop 3% per rail, 5 mW per SRAM | not measured | |
 | Sign-off (`signoff run signoff/tcc.toml`) | not run: no routed database | |
@@ -63,6 +63,6 @@ Required tools, all used where they are installed:
 ## Open items
 
 - Clock tree: skew and insertion delay far over the targets (run r1); the SRAM clock pins must also be clocked after their capture registers.
-- Routing: global route does not converge in the present floorplan (run r1).
+- Routing: p3 routes globally before the clock tree; the clock tree, detailed routing and antenna repair have not been run on it.
 - No routed database, so no GDS, hand-off views, IR drop, idle power or sign-off run.
 - RTL freeze not declared.
