@@ -1,10 +1,13 @@
 # tcc on sky130hd: detailed routing
 
-# The first full pass stops the router after five iterations. Uncapped, it
-# still had 47,700 violations in the third iteration, 40 minutes in, mostly
-# met1 shorts in the centre of the band, where 5,471 antenna diodes and the
-# tree's buffers joined the logic. The capped run gives a complete database
-# with the violations left in it, for sign-off to report, and the post-route
-# antenna rounds, which reroute every time, are left to the sign-off check.
-export DETAILED_ROUTE_END_ITERATION = 5
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Run r3 stopped the router after five iterations (79,862, 49,304, 46,438,
+# 15,803, 5,161 and 2,668 violations), when the count was still halving in
+# each iteration and each took under six minutes. The router now runs until it
+# is clean or for 30 iterations at most, so a run that does not converge ends
+# with its violations in the database for sign-off to report.
+export DETAILED_ROUTE_END_ITERATION = 30
+# Antenna repair after detailed routing, two rounds at most: each round
+# reroutes the touched nets. Run r3 skipped it and left 131 nets over the
+# ratio at sign-off.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 0
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2

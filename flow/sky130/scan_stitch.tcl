@@ -193,8 +193,13 @@ foreach inst [concat {*}$orders] {
 }
 
 # Each chain ends on a rising-edge flop with an asynchronous reset or set,
-# so scan_out is known as soon as the reset is applied. The flop nearest the
-# end of its chain moves there; synchronizer stages stay where they are.
+# so scan_out is known as soon as the reset is applied. A register that also
+# has an enable (Yosys names it $_DFFE_PN0P_ or $_DFFE_PN1P_) is preferred:
+# it keeps its reset value until it is written, while a free-running register
+# loads whatever its logic gives in the first cycles after reset (run r3's
+# chain 3 ended on a pipeline register that loaded unknown calibration data).
+# The nearest such flop to the end of its chain moves there, otherwise the
+# nearest flop with a reset; synchronizer stages stay where they are.
 proc has_async_reset {inst} {
     foreach pin {RESET_B SET_B} {
         set iterm [$inst findITerm $pin]
@@ -218,8 +223,7 @@ foreach inst [concat {*}$orders] {
         dict set paired [[lindex [dict get $second_stages [$output getId]] 0] getName] 1
     }
 }
-set orders [lmap order $orders {
-    set pick -1
+proc chain_end {order paired enabled} {
     for {set at [expr {[llength $order] - 1}]} {$at >= 0} {incr at -1} {
         set inst [lindex $order $at]
         if {[dict exists $paired [$inst getName]]} continue
@@ -227,10 +231,20 @@ set orders [lmap order $orders {
         # so its capture flop is a crossing's first stage too.
         if {[string match *status_capture_q* [$inst getName]]} continue
         if {[$inst findITerm CLK] eq "NULL"} continue
+        if {$enabled && ![regexp {\$_DFFE_PN[01]P_$} [$inst getName]]} continue
         if {[has_async_reset $inst]} {
-            set pick $at
-            break
+            return $at
         }
+    }
+    return -1
+}
+set enabled_ends 0
+set orders [lmap order $orders {
+    set pick [chain_end $order $paired 1]
+    if {$pick >= 0} {
+        incr enabled_ends
+    } else {
+        set pick [chain_end $order $paired 0]
     }
     if {$pick < 0} {
         error "scan_stitch.tcl: a chain has no rising-edge flop with an asynchronous reset to end on"
@@ -310,4 +324,4 @@ foreach chain $chains order $orders {
     incr index
 }
 close $report
-utl::info FLW 904 "scan_stitch.tcl: $index chains stitched, $moved synchronizer stages paired, see scan_chains.txt"
+utl::info FLW 904 "scan_stitch.tcl: $index chains stitched, $enabled_ends ending on a register with an enable, $moved synchronizer stages paired, see scan_chains.txt"
