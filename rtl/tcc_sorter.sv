@@ -35,7 +35,7 @@ module tcc_sorter #(
         logic [CLUSTER_TIME_WIDTH-1:0]   time_value;
     } entry_t;
 
-    timed_cluster_t               queue_q [QUEUE_DEPTH];
+    timed_cluster_t               queue [QUEUE_DEPTH];
     logic [QUEUE_COUNT_WIDTH-1:0] queue_count_q;
     logic [QUEUE_COUNT_WIDTH-1:0] write_index;
     timed_cluster_t               head;
@@ -64,7 +64,7 @@ module tcc_sorter #(
     logic [63:0]                  cluster_data_q;
 
     // head of the queue
-    assign head = queue_q[0];
+    assign head = queue[0];
     assign head_valid = queue_count_q != '0;
     assign insert = head_valid && !head.end_token;
     assign swap = head_valid && head.end_token && end_seen_q && !send_active_q;
@@ -73,20 +73,27 @@ module tcc_sorter #(
     // queue, shifting towards the head
     assign write_index = queue_count_q - QUEUE_COUNT_WIDTH'(queue_pop);
 
+    // Each entry's register is declared in its own generate block, so that
+    // synthesis and the RTL read give its bits the same names (an unpacked
+    // array of structs written from a generate loop was renamed by
+    // synthesis, and sign-off's rtl check paired its bits wrongly).
     for (genvar index = 0; index < QUEUE_DEPTH; index++) begin : g_queue
+        timed_cluster_t entry_q;
         timed_cluster_t behind;
 
+        assign queue[index] = entry_q;
+
         if (index < QUEUE_DEPTH - 1) begin : g_inner
-            assign behind = queue_q[index+1];
+            assign behind = queue[index+1];
         end else begin : g_last
-            assign behind = queue_q[index];
+            assign behind = entry_q;
         end
 
         always_ff @(posedge clk) begin
             if (result_valid && (queue_pop ? queue_count_q == QUEUE_COUNT_WIDTH'(index + 1) : queue_count_q == QUEUE_COUNT_WIDTH'(index))) begin
-                queue_q[index] <= result_cluster;
+                entry_q <= result_cluster;
             end else if (queue_pop) begin
-                queue_q[index] <= behind;
+                entry_q <= behind;
             end
         end
     end
