@@ -45,7 +45,7 @@ TOOLS := $(shell command -v yosys openroad)
 SYNTH_INPUTS = $(TCC_RTL_FILES) $(CONFIG) $(KIT_FILES) $(TOOLS)
 FLOORPLAN_INPUTS = $(CONFIG) $(SDC) $(addprefix $(HOOKS)/,macros.tcl tapcell.tcl capture_placement.tcl place_near.tcl channels.tcl pdn.tcl scan_replace.tcl clock_gates.tcl)
 PLACE_INPUTS = $(CONFIG) $(SDC) $(addprefix $(HOOKS)/,scan_stitch.tcl pins.tcl padding.tcl detail_place.tcl supplies.tcl)
-CTS_INPUTS = $(CONFIG) $(BACKEND) $(SDC) $(addprefix $(HOOKS)/,padding.tcl clock_detach.tcl clock_balance.tcl clock_attach.tcl post_cts.tcl supplies.tcl)
+CTS_INPUTS = $(CONFIG) $(BACKEND) $(SDC) $(addprefix $(HOOKS)/,padding.tcl clock_detach.tcl clock_balance.tcl clock_attach.tcl clock_trunk.tcl post_cts.tcl supplies.tcl)
 ROUTE_INPUTS = $(CONFIG) $(BACKEND) $(SDC) $(addprefix $(HOOKS)/,global_route.tcl antennas.tcl padding.tcl supplies.tcl)
 
 # A stage's hash file is rewritten only when the content of its inputs or the

@@ -12,6 +12,7 @@ source $::env(TCC_HOOKS)/clock_attach.tcl
 source $::env(TCC_HOOKS)/supplies.tcl
 estimate_parasitics -placement
 repair_clock_nets
+source $::env(TCC_HOOKS)/clock_trunk.tcl
 read_sdc $::env(TCC_SDC_FILE)
 estimate_parasitics -placement
 
