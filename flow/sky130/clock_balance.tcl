@@ -43,6 +43,18 @@ proc tcc_is_tree_buffer {inst} {
     return [regexp {__clkbuf_|__clkdlybuf} [[$inst getMaster] getName]]
 }
 
+# The buffer that takes a mixed buffer's registers is sized to their number,
+# so that a large group gets about one step of delay and not more.
+proc tcc_split_master {sinks} {
+    set db [ord::get_db]
+    if {$sinks > 24} {
+        return [$db findMaster sky130_fd_sc_hd__clkbuf_16]
+    } elseif {$sinks > 8} {
+        return [$db findMaster sky130_fd_sc_hd__clkbuf_8]
+    }
+    return [$db findMaster sky130_fd_sc_hd__clkbuf_4]
+}
+
 set inserted 0
 for {set pass 0} {$pass < 6} {incr pass} {
     report_worst_slack -max
@@ -52,9 +64,12 @@ for {set pass 0} {$pass < 6} {incr pass} {
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set clock NULL
-        if {[string match *sky130_sram* [$master getName]]} {
-            set clock [$inst findITerm clk1]
-        } elseif {[$master getType] eq "CORE" && ![string match *_gate/u_cell [$inst getName]]} {
+        # SRAM clock pins are left out: each hangs one buffer behind its
+        # capture registers' leaf, so it is the latest sink on purpose, and
+        # taken as the target it pulled every other branch after it, pass
+        # after pass (trial c12: 4.78 to 5.82 ns). clock_attach.tcl hangs
+        # them again after balancing.
+        if {[$master getType] eq "CORE" && ![string match *_gate/u_cell [$inst getName]]} {
             foreach name {CLK CLK_N} {
                 if {[$inst findITerm $name] ne "NULL"} {
                     set clock [$inst findITerm $name]
@@ -74,6 +89,12 @@ for {set pass 0} {$pass < 6} {incr pass} {
         }
     }
     set target [tcl::mathfunc::max {*}[dict values $leaves]]
+    set latest_leaf ""
+    dict for {name arrival} $leaves {
+        if {$arrival == $target} {
+            set latest_leaf $name
+        }
+    }
 
     # the smallest shortfall below each tree buffer
     set short {}
@@ -127,12 +148,35 @@ for {set pass 0} {$pass < 6} {incr pass} {
         if {[dict get $short $name] > $threshold} continue
         set node [$block findInst $name]
         set output [[$node findITerm X] getNet]
+        set moved 0
+        foreach iterm [$output getITerms] {
+            if {![$iterm isOutputSignal] && ![tcc_is_tree_buffer [$iterm getInst]]} {
+                incr moved
+            }
+        }
         set cell_name "clkbalance_${pass}_$inserted"
         while {[$block findInst $cell_name] ne "NULL"} {
             append cell_name _
         }
-        set cell [odb::dbInst_create $block $step_master $cell_name]
-        lassign [$node getLocation] x y
+        set cell [odb::dbInst_create $block [tcc_split_master $moved] $cell_name]
+        # at the centre of the registers it takes: beside the mixed buffer it
+        # drove a free-branch register 1,300 um away and came 1.2 ns late
+        # (trial c14)
+        set sum_x 0
+        set sum_y 0
+        foreach iterm [$output getITerms] {
+            if {![$iterm isOutputSignal] && ![tcc_is_tree_buffer [$iterm getInst]]} {
+                lassign [[$iterm getInst] getLocation] sink_x sink_y
+                set sum_x [expr {$sum_x + $sink_x}]
+                set sum_y [expr {$sum_y + $sink_y}]
+            }
+        }
+        if {$moved > 0} {
+            set x [expr {int($sum_x / $moved)}]
+            set y [expr {int($sum_y / $moved)}]
+        } else {
+            lassign [$node getLocation] x y
+        }
         $cell setLocation $x $y
         $cell setPlacementStatus PLACED
         set net [odb::dbNet_create $block ${cell_name}_clk]
@@ -149,8 +193,8 @@ for {set pass 0} {$pass < 6} {incr pass} {
         incr split
     }
     incr changed $split
-    utl::info FLW 912 [format "clock_balance.tcl: pass %d, latest sink %.3f ns, %d leaves, %d branches delayed, %d split" \
-        $pass [expr {$target * 1e9}] [dict size $leaves] [expr {$changed - $split}] $split]
+    utl::info FLW 912 [format "clock_balance.tcl: pass %d, latest sink %.3f ns on %s, %d leaves, %d branches delayed, %d split" \
+        $pass [expr {$target * 1e9}] $latest_leaf [dict size $leaves] [expr {$changed - $split}] $split]
     if {!$changed} break
     source $::env(TCC_HOOKS)/supplies.tcl
     estimate_parasitics -placement
