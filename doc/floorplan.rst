@@ -142,9 +142,27 @@ The die's centre is at (998.89, 670.48).
 
 The tree is built in three steps. Before TritonCTS runs, ``flow/sky130/clock_detach.tcl`` takes the twelve SRAM clock pins and the ``core_clk`` input of ``u_hclk_mux`` off their nets. The tree builder would otherwise give the macros a tree of their own, with nothing to order them against their capture registers, and balance the test-mode mux input in the south-east corner with the root gates, which pulled the root buffer 450 um away from the gates. TritonCTS then builds an H-tree below each gate and one for the free branch, without dummy loads and without non-default rules (global routing had to drop those rules to relieve congestion).
 
-After the tree, ``flow/sky130/clock_attach.tcl`` hangs each SRAM clock pin behind its own sky130_fd_sc_hd__clkbuf_4 beside the pin. The buffer is fed from the leaf net that reaches the macro's capture registers last: the ``read_data_q`` registers for ``clk1``, the ``port0_read_data_q`` registers for the calibration RAMs' ``clk0``, and the nearest register of the same branch for the banks' ``clk0``, which have no read-back. The macro's edge thus follows every capture register's by one buffer, which is what keeps the read data until the registers have sampled it (Memories, in the specification). The mux input hangs on the nearest leaf of the free branch. Once the flow has repaired timing, ``flow/sky130/clock_balance.tcl`` delays early branches. It puts one buffer ahead of the highest clock buffer whose whole branch is more than 0.3 ns earlier than the latest sink, or moves early registers off a buffer that also drives later branches, and repeats until no branch is a step early. The SRAM pins are then hung again, because balancing may have delayed a capture register's branch.
+After the tree, ``flow/sky130/clock_attach.tcl`` hangs each SRAM clock pin behind its own sky130_fd_sc_hd__clkbuf_4 beside the pin. The buffer is fed from the leaf net that reaches the macro's capture registers last: the ``read_data_q`` registers for ``clk1``, the ``port0_read_data_q`` registers for the calibration RAMs' ``clk0``, and the nearest register of the same branch for the banks' ``clk0``, which have no read-back. The macro's edge thus follows every capture register's by one buffer, which is what keeps the read data until the registers have sampled it (Memories, in the specification). The mux input hangs on the nearest leaf of the free branch. ``flow/sky130/clock_trunk.tcl`` then cuts each gate's wire to its tree's first buffer into pieces of 450 um at most, with a sky130_fd_sc_hd__clkbuf_16 at each cut: in run r3 the shared gate drove 815 um alone, the routed wire took 3,436 um, mostly on met1 and met2, and the shared branch came 3 ns late at ss. Once the flow has repaired timing, ``flow/sky130/clock_balance.tcl`` delays early branches. It puts one buffer ahead of the highest clock buffer whose whole branch is more than 0.3 ns earlier than the latest register, or moves early registers off a buffer that also drives later branches to a buffer of their own, placed at their centre and sized to their number, and repeats until no branch is a step early. The SRAM pins are left out of its target, since each hangs one buffer after its capture registers on purpose, and are hung again afterwards, because balancing may have delayed a capture register's branch.
 
 ``make clock-check`` measures the result at each corner in a session of its own (``scripts/clock_arrivals.tcl``, ``scripts/clock_tree_check.py``). It takes every flip-flop and macro clock pin on ``core_clk``: insertion delay is the latest arrival, skew the spread of the latest arrivals. For the capture order it compares the macro pin's earliest arrival with each capture register's latest one, both counted from the last stage that their clock paths share, and asks for the register's library hold time plus the 50 ps hold uncertainty. The self-test ``make clock-check-selftest`` must fail on a bad arrival file.
+
+On the placement of run r4, with placement parasitics (trial c15, the tree of commit ffb7160):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion delay (ns)
+     - Skew (ns)
+     - Capture order, worst margin (ns)
+   * - ss, 1.60 V, 100 C
+     - 5.05 (target 3.5)
+     - 0.57 (target 0.6)
+     - +0.57
+   * - ff, 1.95 V, -40 C
+     - 1.94
+     - 0.23
+     - +0.12
 
 On the p4 placement, with placement parasitics (run r3):
 
@@ -169,7 +187,7 @@ The insertion delay misses its target by 1.5 ns at the slow corner. A trace of o
 Scan
 ----
 
-``flow/sky130/scan_replace.tcl`` turns every flip-flop into the scan flip-flop of its own family and drive before the floorplan is measured, with ``SCE`` on ``scan_en``. After the first global placement ``flow/sky130/scan_stitch.tcl`` builds eight chains by location: seven on ``core_clk``, cut to equal length from the core flip-flops ordered by clock-gate branch and from west to east, and one on the fabric clock. Inside a chain the flip-flops follow a serpentine through their region. Each synchronizer's ``first_stage_q`` is followed in its chain by its own second stage, so its output still feeds that one flip-flop and no chain ends on it. Each chain then ends on the rising-edge flip-flop with an asynchronous reset that stood nearest its end, so ``scan_out`` is known once the reset is applied, as long as that flip-flop does not load unknown data in the first cycles after reset (README, Open items). Falling-edge flip-flops, if any, lead their chain. The chain lengths are in ``scan_chains.txt`` in the run's reports (1,846 or 1,847 flip-flops in each core chain and 89 in the fabric chain). The RTL ties ``scan_out`` low, and the stitching moves each ``scan_out`` port to its chain's last flip-flop.
+``flow/sky130/scan_replace.tcl`` turns every flip-flop into the scan flip-flop of its own family and drive before the floorplan is measured, with ``SCE`` on ``scan_en``. After the first global placement ``flow/sky130/scan_stitch.tcl`` builds eight chains by location: seven on ``core_clk``, cut to equal length from the core flip-flops ordered by clock-gate branch and from west to east, and one on the fabric clock. Inside a chain the flip-flops follow a serpentine through their region. Each synchronizer's ``first_stage_q`` is followed in its chain by its own second stage, so its output still feeds that one flip-flop and no chain ends on it. Each chain then ends on the rising-edge flip-flop with an asynchronous reset that stood nearest its end, preferring one with an enable (Yosys's ``$_DFFE_PN0P_`` or ``$_DFFE_PN1P_``), which keeps its reset value until it is written, so ``scan_out`` is known once the reset is applied. In run r3, before the preference, chain 3 ended on a free-running pipeline register that loaded unknown calibration data after reset; in run r4 seven chains end on a register with an enable and chain 2 on a peak-slot boundary register without one. Falling-edge flip-flops, if any, lead their chain. The chain lengths are in ``scan_chains.txt`` in the run's reports (1,846 or 1,847 flip-flops in each core chain and 89 in the fabric chain). The RTL ties ``scan_out`` low, and the stitching moves each ``scan_out`` port to its chain's last flip-flop.
 
 Measured at placement
 ---------------------

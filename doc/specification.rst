@@ -240,4 +240,4 @@ The netlist that is placed is synthesized differently: without ABC's mapping pas
 RTL freeze
 ----------
 
-The RTL is frozen at commit b6c741b, the last commit that changed ``rtl/``. The first full pass of the layout (runs r2 and r3) and its sign-off run were made on it. That run's rtl check paired 86 registers of the sorter's queue wrongly, apparently because the RTL read and the netlist name the bits of that unpacked array differently; the final netlist equals the synthesized one, and both pass the testbench. A later change to ``rtl/`` needs a reason from a report, a review or a failing test, named in its commit, and then goes through the same pass again. The outline fixed with it is the core of 1,977.54 by 1,319.20 um inside a die of 1,997.78 by 1,340.96 um.
+The RTL is frozen at commit b6c741b, the last commit that changed ``rtl/``. The first full pass of the layout (runs r2 and r3) and its sign-off run were made on it. That run's rtl check paired 86 registers of the sorter's queue wrongly, apparently because the RTL read and the netlist name the bits of that unpacked array differently; the final netlist equals the synthesized one, and both pass the testbench. A later change to ``rtl/`` needs a reason from a report, a review or a failing test, named in its commit, and then goes through the same pass again. The first such change is commit 40cf6d9: the sorter's queue entries are registers of their own generate blocks, read through a wire array, for the rtl check of run r3. On a fresh synthesis of the changed RTL, ``signoff run --only rtl`` passed every item but the pending row that the change removed, and bench and equiv passed. The outline fixed with it is the core of 1,977.54 by 1,319.20 um inside a die of 1,997.78 by 1,340.96 um.

@@ -71,7 +71,7 @@ Required tools, all used where they are installed:
 
 ## RTL freeze
 
-The RTL is frozen at commit b6c741b (specification, RTL freeze). A later change to `rtl/` needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit b6c741b (specification, RTL freeze). A later change to `rtl/` needs a reason from a report, a review or a failing test. The one change since, commit 40cf6d9, declares the sorter's queue entries in their generate blocks, for the rtl check of run r3.
 
 ## Open items
 
