@@ -1,0 +1,84 @@
+Clock-tree trials c9 to c15 and the ECO trials e1 to e3
+========================================================
+
+Trials on copies of a placed database, through the clock-tree stage only (``do-4_1_cts`` of ORFS with the committed design configuration and the trial's scripts), judged by the balancer's log lines and by ``make clock-check`` with placement parasitics. c9 to c11 used the p4 placement of run r3, c12 to c15 the placement of run r4 (commit e31a334 and later: chains that end on a register with an enable, the sorter change). Four threads each, six for c14 and c15.
+
+Diagnosis of run r3's tree
+--------------------------
+
+With the extracted parasitics of run r3's sign-off run, ``make clock-check`` read 7.66 ns of insertion and 3.31 ns of skew at ss, against 5.00 and 0.64 ns with placement parasitics at the tree. The difference is one wire: the shared gate's output ``shared_clk`` ran from the gate at (1,004.6, 669.1) to its tree's first buffer at (1,819.8, 661.0), 815 um apart, and the routed wire was 3,436 um long, mostly on met1 and met2 (58 met1 and 53 met2 segments), with 0.69 pF and 4.0 kOhm in the SPEF. The global route's guides for that net already held 68 met1 and 53 met2 boxes, although clock nets are given met3 and met4. Every shared register (arbiter, divider, sorter) came about 3 ns after the lanes at ss, which is the port skew of 2.48 ns that sign-off reported on the cluster outputs.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Latest sink at the balancer, ss (ns)
+     - Insertion, ss (ns)
+     - Skew, ss (ns)
+   * - c9
+     - ``repair_clock_nets -max_wire_length 250``
+     - 8.27, not converged
+     - not measured
+     - not measured
+   * - c10
+     - a clkbuf_16 repeater every 300 um on each gate's wire (4 repeaters)
+     - 5.13, not converged
+     - 5.46
+     - 0.72
+   * - c11
+     - repeaters every 450 um (one, on the shared gate's wire)
+     - 4.61, converged
+     - 5.00
+     - 0.67
+   * - c12
+     - c11 on the run r4 placement; split buffers sized to their registers
+     - 5.76, not converged
+     - 6.03
+     - 1.13
+   * - c13
+     - c12 with the SRAM pins out of the balancer's target
+     - 5.76, not converged
+     - not measured
+     - not measured
+   * - c14
+     - c13 with the latest leaf named in the log
+     - 5.83 on ``clkbalance_0_25``
+     - not measured
+     - not measured
+   * - c15
+     - split buffers placed at the centre of their registers
+     - 4.76, converged in five passes
+     - 5.05
+     - 0.57
+
+c9: ``repair_clock_nets`` with a 250 um limit found 48 long clock nets and put 96 buffers into them, the tree's own upper nets as well, which the tree builder had balanced; the balancer then chased the latest sink from 7.38 to 8.27 ns. Only the gates' wires are cut since (``flow/sky130/clock_trunk.tcl``).
+
+c10 and c11: four repeaters cost 0.46 ns of insertion with placement parasitics, and one on the shared gate's wire alone cost nothing against run r3 (5.00 and 0.67 ns). The repeaters are there for the routed wire, which placement parasitics do not see: at 450 um the shared gate drives about half its earlier wire.
+
+c12 to c15: on the new placement the balancer's second pass jumped from 4.63 to 5.83 ns and six passes did not recover. The log of c14 named the latest leaf, ``clkbalance_0_25``, a buffer that the first pass had split off a mixed leaf of the free branch. It stood beside that leaf at (410.8, 462.4) and drove two registers at (1,677.6 to 1,901.2, 27.2 to 54.4), 1,300 um away. Split buffers now sit at the centre of the registers they take (c15), which converged at 4.76 ns, with setup +0.81 ns and hold +0.15 ns after repair. ``make clock-check`` on c15:
+
+.. code-block:: text
+
+   FAIL insertion_slow: 5.045 ns at u_lane1/u_bank0_ram/u_macro/clk1 (12924 flops, 12 macro pins; limit 3.5)
+   PASS skew_slow: 0.572 ns, 4.473 at u_lane0/u_region_unit/u_region_buffer/g_entry[11].g_stored.fill_energy[17]$_DFFE_PP_/CLK to 5.045 (limit 0.6)
+   PASS capture_order_slow: worst u_lane1/u_cal_ram/u_macro/clk0 ... 0.573 ns to spare
+   PASS insertion_fast: 1.942 ns at u_lane0/u_bank1_ram/u_macro/clk1 (12924 flops, 12 macro pins; limit 3.5)
+   PASS skew_fast: 0.231 ns, 1.711 at u_divider/stage_q[5][54]$_DFF_P_/CLK to 1.942 (limit 0.6)
+   PASS capture_order_fast: worst u_lane0/u_cal_ram/u_macro/clk0 ... 0.120 ns to spare
+
+The release run r4 builds the same tree (its balancer log equals c15's line for line).
+
+ECO trials
+----------
+
+``flow/sky130/eco.tcl`` was tried on run r3's routed database (``5_3_fillcell.odb``), whose routing had been capped at five iterations and held 2,668 violations.
+
+* e1: before the repair the script read -0.84 ns of setup and -0.37 ns of hold at ss with its own extraction, as sign-off did (-0.847 and -0.362). ``repair_design`` resized 192 cells and added 24 buffers for 249 slew and 23 capacitance violations; ``repair_timing`` closed setup (+0.053 ns, five cells resized) and hold (43 buffers). The wires of 404 nets were destroyed. The router then stopped with DRT-1010 (non-orthogonal wire) on 47 nets, mostly reset nets near the die's edges.
+* e2: the wires of resized cells' nets destroyed as well (624 nets): 119 DRT-1010 errors, and ``detailed_route`` failed.
+* e3: without ``repair_design``, ``repair_timing`` stopped with RSZ-0074 (no tree from the global routes) on a net of the peak slots.
+
+The stage is not yet part of the flow. It is to be tried on a converged routing before it is.
