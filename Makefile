@@ -61,7 +61,7 @@ define write_hash
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-.PHONY: all kit synth floorplan place ci-place cts global-route route eco gds signoff \
+.PHONY: all kit synth floorplan place ci-place cts global-route route gds signoff \
 	check-floorplan check-floorplan-selftest floorplan-size clean-flow FORCE
 .DEFAULT_GOAL := place
 
@@ -174,26 +174,10 @@ $(STAMPS)/route.done: $(STAMPS)/global_route.done $(STAMPS)/detail.hash
 
 global-route: $(STAMPS)/global_route.done
 
-# Timing and electrical ECO on the routed database: each corner extracted,
-# repaired, legalized and rerouted where pins changed (eco.tcl). It always
-# starts from 5_3_fillcell.odb and writes 5_route.odb, which finishing reads.
-ECO_INPUTS = $(CONFIG) $(BACKEND) $(DETAIL) $(SDC) $(addprefix $(HOOKS)/,eco.tcl padding.tcl supplies.tcl)
-
-eco: $(STAMPS)/eco.done
-
-$(STAMPS)/eco.hash: FORCE
-	$(call write_hash,$(ECO_INPUTS),)
-
-$(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.hash
-	rm -f $(RESULTS)/5_route.odb
-	$(ORFS) run RUN_SCRIPT=$(HOOKS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	@test -s $(RESULTS)/5_route.odb || { echo "eco: no 5_route.odb written, see $(LOGS)/5_4_eco.log"; exit 1; }
-	@touch $@
-
 # Finishing: final database, reports and the merged GDS
 gds: $(STAMPS)/gds.done
 
-$(STAMPS)/gds.done: $(STAMPS)/eco.done
+$(STAMPS)/gds.done: $(STAMPS)/route.done
 	$(ORFS) do-finish do-gds
 	@touch $@
 
