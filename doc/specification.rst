@@ -233,7 +233,7 @@ The plan's cell estimate at ``PEAKS = 4`` is about 26,000 cells: 2,200 per lane 
      - 37,886
      - 42,098
 
-``PEAKS = 4`` comes nearest 36,000, 5% over it, so it stays. The region buffer pair is the largest unit and does not depend on ``PEAKS``, while each step of ``PEAKS`` adds about 2,600 cells, mostly in the peak slots. The count stands as measured, with no logic added or cut. The IHP netlist of the same RTL has 64,331 cells, because IHP has no enable flip-flop and each of the 7,304 enable registers needs its own multiplexer.
+``PEAKS = 4`` comes nearest 36,000, 5% over it, so it stays. The region buffer pair is the largest unit and does not depend on ``PEAKS``, while each step of ``PEAKS`` adds about 2,600 cells, mostly in the peak slots. The count stands as measured, with no logic added or cut. The IHP netlist of the same RTL has 64,331 cells (64,445 after commit 40cf6d9, run r4), because IHP has no enable flip-flop and each of the 7,304 enable registers needs its own multiplexer.
 
 The netlist that is placed is synthesized differently: without ABC's mapping pass and with no adder map, so that adders get carry lookahead (run p1 shows the ripple chains of the first mapping missing the clock by 3.76 ns). It has 58,053 cells, more and smaller, for about 4% more area.
 

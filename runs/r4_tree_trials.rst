@@ -81,4 +81,6 @@ ECO trials
 * e2: the wires of resized cells' nets destroyed as well (624 nets): 119 DRT-1010 errors, and ``detailed_route`` failed.
 * e3: without ``repair_design``, ``repair_timing`` stopped with RSZ-0074 (no tree from the global routes) on a net of the peak slots.
 
-The stage is not yet part of the flow. It is to be tried on a converged routing before it is.
+* e4, on a copy of run r4's routed database, which the router had finished with no violations: before the repair the script read +0.65 ns of setup and +0.14 ns of hold, against sign-off's +0.619 and +0.138 ns. ``repair_design`` resized 105 cells and added 34 buffers, and the script then stopped at ``check_placement``: a padding check failed on ``u_lane1/u_bank1_ram/u_macro_52``, a new buffer beside the macro (DPL-0033). The router was not reached.
+
+The ECO is therefore not a stage of the flow yet (runs/r4_release.rst, Diagnosis).

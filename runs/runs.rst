@@ -86,3 +86,23 @@ One row per run of the sky130 flow that decided something. Timing is the flow's 
      - 2,530 router, 663 DRC
      - 727,264
      - r3_route.rst
+   * - c9 to c15, e1 to e4
+     - b6c741b (c9 to c11, e1 to e3), 40cf6d9 (c12 to c15, e4)
+     - clock-tree trials to ``4_1_cts``; ECO trials on routed copies
+     - see the record
+     - see the record
+     - see the record
+     - not run
+     - not run
+     - not read
+     - r4_tree_trials.rst
+   * - r4
+     - 40cf6d9
+     - GDS and sign-off, every stage from a clean checkout at ffb7160
+     - +0.619 (sign-off, func, ss)
+     - 0
+     - +0.138 (func, ff); -1.769 (shift, ss)
+     - 0 at global route
+     - 0 router, 0 DRC
+     - 716,415
+     - r4_release.rst

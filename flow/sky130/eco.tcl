@@ -84,35 +84,64 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
-check_placement -verbose
+# TCC_ECO_PLACEMENT_CHECK=0 reports a failed legality check and goes on
+# (trials only: trial e4 stopped here on one padding check)
+if {[catch {check_placement -verbose} message]} {
+    if {![info exists ::env(TCC_ECO_PLACEMENT_CHECK)] || $::env(TCC_ECO_PLACEMENT_CHECK)} {
+        error $message
+    }
+    utl::warn FLW 931 "eco.tcl: placement check failed, going on for the trial: $message"
+}
 
 # Wires of nets whose pins changed, moved or were resized are destroyed and
 # routed again (run e1 kept the wires of resized cells: DRT-1010, non-orthogonal
-# wires, on those nets)
-set touched 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    set changed [expr {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [tcc_net_pins $net]}]
-    if {!$changed} {
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            # a new, moved or resized cell: a resized cell's pins lie elsewhere
-            if {![dict exists $before_place [$inst getName]] ||
-                [dict get $before_place [$inst getName]] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
-                set changed 1
-                break
+# wires, on those nets). Global routing's incremental end leaves wires of its
+# own on the nets it routed again (DRT-1010 in trials e2 and e5, with the
+# destruction before it only), so they are destroyed once more after it.
+proc tcc_destroy_changed {} {
+    global before_pins before_place
+    set block [ord::get_db_block]
+    set touched 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set name [$net getName]
+        set changed [expr {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [tcc_net_pins $net]}]
+        if {!$changed} {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                # a new, moved or resized cell: a resized cell's pins lie elsewhere
+                if {![dict exists $before_place [$inst getName]] ||
+                    [dict get $before_place [$inst getName]] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+                    set changed 1
+                    break
+                }
             }
         }
+        if {$changed && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr touched
+        }
     }
-    if {$changed && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr touched
-    }
+    return $touched
 }
+set touched [tcc_destroy_changed]
 utl::info FLW 930 "eco.tcl: wires of $touched nets destroyed for rerouting"
 
+set wires_before [dict create]
+foreach net [$block getNets] {
+    dict set wires_before [$net getName] [$net getWire]
+}
 global_route -end_incremental
+set made 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL" && (![dict exists $wires_before [$net getName]] || [dict get $wires_before [$net getName]] ne $wire)} {
+        odb::dbWire_destroy $wire
+        incr made
+    }
+}
+utl::info FLW 932 "eco.tcl: wires of [tcc_destroy_changed] changed nets and $made nets wired by global routing destroyed after it"
 source $::env(TCC_HOOKS)/supplies.tcl
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]

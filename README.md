@@ -2,35 +2,35 @@
 
 The time-histogram cluster concentrator (TCC) of our timing-layer front-end ASIC, ported from IHP SG13G2 to sky130 as a second source. It takes hits from 512 channels on two lanes, fills a time histogram per region for every accepted crossing, finds up to four peaks per region, builds a cluster around each peak and sends the eight highest-energy clusters of each crossing to the link formatter. The sky130 block runs at 80.16 MHz on sky130_fd_sc_hd with six sky130_sram_1kbyte_1rw1r_32x256_8 macros, and the same RTL above the per-kit wrappers is synthesized on IHP SG13G2 as the reference.
 
-![Run r3, routed](runs/images/r3_routing_drc.png)
+![Run r4, routed](runs/images/r4_routing.png)
 
-Run r3 after detailed routing (flow at commit 4c81662, RTL b6c741b): the six SRAMs in pink, the central band with lane 0 above lane 1, the shared logic in the east bay. The white crosses are the router's 2,668 remaining violations, where the band meets the macro rows and at the mouths of the channel between the middle and east macro columns.
+Run r4 after detailed routing and finishing (ORFS's final routing picture, reduced; flow and RTL at commit ffb7160): the six SRAMs in pink, the central band with lane 0 above lane 1, the shared logic and the AHB side in the east bay. The router finished with no violations.
 
-**Status: not signed off.** The first full pass is done: run r3 took the frozen RTL from synthesis through scan, the clock tree, global and detailed routing to GDS, and `signoff run signoff/tcc.toml` judged it in both modes at every corner. The verdict is SIGNOFF FAIL: 19 checks pass and 10 fail (rtl, structure, crossings, routing, antenna, drc, lvs, slack, clocks, electrical). Detailed routing was capped at five iterations and left 2,668 violations, which the routing, drc and lvs checks report; the tree meets neither its insertion-delay nor its skew target; setup misses by 0.85 ns on 57 endpoints. The open items below list every failure with its cause as far as it is known.
+**Status: not signed off.** Run r4 built the block from a clean checkout with `make signoff` (commit ffb7160, every stage rebuilt) and routed it to zero router, DRC and LVS violations. `signoff run signoff/tcc.toml` passed 22 checks. routing, drc and lvs failed only on their pending rows from run r3, which no longer matched anything and are now removed; antenna (one net), slack (hold in shift mode), clocks (shift-mode port skew, one clock pin's slew) and electrical (slew and capacitance) stay open under their pending rows. Functional setup and hold are met at every corner. The open items below list every failure with its cause as far as it is known.
 
 ## Targets and results
 
 | Target (specification) | Result | Source |
 |---|---|---|
-| Core clock 80.16 MHz (12.475 ns), setup at ss, 1.60 V, 100 C with OCV and 0.37 ns uncertainty | func: -0.847 ns at ss (57 of 33,513 endpoints, -32.6 ns in all), +3.38 ns at tt, +4.66 ns at ff; shift: +22.1 ns at ss. **Not met** | sign-off, run r3 |
-| Fabric clock 50 MHz, 0.6 ns uncertainty | included in the figures above | sign-off, run r3 |
-| Hold at ss and ff, 50 ps uncertainty | -0.362 ns at ss (13 endpoints), -0.213 ns at tt (43), -0.031 ns at ff (10), alike in both modes. **Not met** | sign-off, run r3 |
-| Half-cycle SRAM read path | +4.24 ns (read port, worst of the six macros) and +3.34 ns (calibration read-back, port 0) at ss with extracted parasitics; an estimate, since the SRAM Liberty is typical only | run r3 |
-| SRAM read data held until captured (capture registers clocked ahead of the macro) | met at ss with 0.185 ns to spare; at ff `u_lane1/u_bank1_ram` misses by 0.026 ns on 12 of its 32 capture registers, whose leaf parts from the macro's at the tree's second level. **Not met** (extracted parasitics; +0.46 / +0.08 ns with placement estimates) | `make clock-check`, run r3 |
-| One accepted crossing of up to 512 hits every 256 cycles | `bench_crossing_cycles` = 256 | sign-off, run r3 |
-| About 36,000 cells, `PEAKS` 2 to 6 | 32,706 / 37,886 / 42,098 standard cells at `PEAKS` = 2 / 4 / 6 with ABC's delay mapping; `PEAKS` = 4 is nearest. 59,533 cells in the netlist as synthesized for layout (57,333 logic cells), 68,853 placed with the tree and repair | `make peaks-count`; sign-off, run r3 |
-| Starting utilization 45%, outline 1.5 : 1 | 658,144 um2 of standard cells at the floorplan stage gives a core of 1,977.5 x 1,319.2 um (aspect 1.499) at 44.6%; 727,264 um2 of cells at the end | floorplan document (Outline); sign-off, run r3 |
+| Core clock 80.16 MHz (12.475 ns), setup at ss, 1.60 V, 100 C with OCV and 0.37 ns uncertainty | func: +0.619 ns at ss (worst `hit0_valid` to `u_lane0/u_input_buffer/word[8]`), +3.60 ns at tt, +4.71 ns at ff; shift: +22.8 ns at ss. Met | sign-off, run r4 |
+| Fabric clock 50 MHz, 0.6 ns uncertainty | included in the figures above | sign-off, run r4 |
+| Hold at ss and ff, 50 ps uncertainty | func: +0.377 ns at ss, +0.201 ns at tt, +0.138 ns at ff, met. shift: -1.769 ns at ss (60 endpoints), -1.093 ns at tt, -0.737 ns at ff, all on fabric registers clocked through the test-mode clock mux. **Not met** | sign-off, run r4 |
+| Half-cycle SRAM read path | +4.30 ns (read port, worst of the six macros) and +4.09 ns (calibration read-back, port 0) at ss with sign-off's extracted parasitics; an estimate, since the SRAM Liberty is typical only | OpenSTA on run r4's final database |
+| SRAM read data held until captured (capture registers clocked ahead of the macro) | met: 0.584 ns to spare at ss and 0.122 ns at ff, extracted parasitics | `make clock-check`, run r4 |
+| One accepted crossing of up to 512 hits every 256 cycles | `bench_crossing_cycles` = 256 | sign-off, run r4 |
+| About 36,000 cells, `PEAKS` 2 to 6 | 32,706 / 37,886 / 42,098 standard cells at `PEAKS` = 2 / 4 / 6 with ABC's delay mapping; `PEAKS` = 4 is nearest. 59,372 cells in the netlist as synthesized for layout, 67,816 placed with the tree and repair | `make peaks-count`; sign-off, run r4 |
+| Starting utilization 45%, outline 1.5 : 1 | 658,144 um2 of standard cells at the floorplan stage gives a core of 1,977.5 x 1,319.2 um (aspect 1.499) at 44.6%; 716,415 um2 of cells at the end | floorplan document (Outline); sign-off, run r4 |
 | Band density at placement about 65% at most | central band 56.8%, east bay 59.8% (cells and taps) | `make check-floorplan`, run p3 |
-| Core clock skew 0.6 ns, insertion delay 3.5 ns | insertion 7.66 ns at ss and 2.56 ns at ff; skew 3.31 ns at ss and 1.00 ns at ff, with extracted parasitics. The shared branch is latest: its gate drives 701 fF over 815 um to its first buffer. With placement estimates at the tree stage: 5.00 / 0.64 ns at ss. **Not met** | `make clock-check`, run r3 |
-| Signals on met1 to met4, power on met4 and met5 | global route: no overflow (met1 54%, met2 51%, met3 47%, met4 25%); detailed route capped at five iterations: 2,668 violations; sign-off: 2,530 router violations, 663 DRC violations, 131 nets over the antenna ratio, 180 shorts in LVS. **Not met** | run r3, sign-off |
-| Idle standard-cell power at most 15% of full load | 4.28 mW over the workload's idle window against 106.74 mW at full load: 4.0% (macros apart, at 5 mW each) | `make idle-power`, run r3 |
-| Static IR drop 3% per rail, 5 mW per SRAM | 0.04% (0.70 mV) at 155.4 mW, fed over the met5 straps, which the block takes as its pins | sign-off, run r3 |
-| Sign-off (`signoff run signoff/tcc.toml`) | SIGNOFF FAIL: 19 passed, 10 failed. structure and crossings pass on the same database with the entries added after the run | run r3; `signoff run --only structure,crossings` |
-| Scan: 8 chains, own shift simulation on the final netlist | 8 chains (7 of 1,846 or 1,847 flops, 1 of 89) shift their length, and the database matches the stitch report | `make scan-shift`, run r3 |
-| No control output unknown after reset (Icarus) | every control output known; `scan_out[3]` unknown, because chain 3 ends on a register that loads unknown calibration data after reset | `make reset-x-netlist`, run r3 |
-| IHP port check: no negative slack at slow, 1.08 V, 125 C before layout | +5.39 ns (core_clk), +8.12 ns (hclk); 64,331 cells; early sign-off passes | `make ihp-port-check`, `make ihp-early` |
-| Testbench coverage 90% of lines and branches | 99.62% lines, 99.00% branches | sign-off, run r3 |
-| Mutants | 27 of 30 caught, 19 of 20 control mutants; survivors examined in the verification document (Mutants) | sign-off, run r3 |
+| Core clock skew 0.6 ns, insertion delay 3.5 ns | skew 0.694 ns at ss and 0.254 ns at ff; insertion 5.16 ns at ss and 1.85 ns at ff, with extracted parasitics. **Not met** at ss | `make clock-check`, run r4 |
+| Signals on met1 to met4, power on met4 and met5 | global route without overflow (met1 48%, met2 42%, met3 40%, met4 14%); detailed route: no violations after 12 iterations and two antenna rounds; sign-off: 0 router violations, 0 DRC, LVS clean, 1 net over the antenna ratio. **Not met** (antenna) | run r4, sign-off |
+| Idle standard-cell power at most 15% of full load | 4.311 mW over the workload's idle window against 103.836 mW at full load: 4.2% (macros apart, at 5 mW each) | `make idle-power`, run r4 |
+| Static IR drop 3% per rail, 5 mW per SRAM | 0.04% at 152.5 mW, fed over the met5 straps, which the block takes as its pins | sign-off, run r4 |
+| Sign-off (`signoff run signoff/tcc.toml`) | SIGNOFF FAIL: 22 passed; routing, drc and lvs failed on pending rows that no longer matched (removed since); antenna, slack, clocks and electrical open | run r4 |
+| Scan: 8 chains, own shift simulation on the final netlist | 8 chains shift their length, and the database matches the stitch report | `make scan-shift`, run r4 |
+| No control output unknown after reset (Icarus) | every control output and every `scan_out` known | `make reset-x-netlist`, run r4 |
+| IHP port check: no negative slack at slow, 1.08 V, 125 C before layout | +5.36 ns (core_clk), +8.12 ns (hclk); 64,445 cells against 59,378 on sky130; early sign-off passes | `make ihp-port-check`, `make ihp-early`, run r4 |
+| Testbench coverage 90% of lines and branches | 99.62% lines, 99.00% branches | sign-off, run r4 |
+| Mutants | 27 of 30 caught, 19 of 20 control mutants; survivors examined in the verification document (Mutants) | sign-off, run r4 |
 
 Every figure names the run that made it. Runs and their records are in `runs/`.
 
@@ -46,7 +46,7 @@ The whole layout and its sign-off are built by
 
     make signoff
 
-which runs the flow from synthesis to GDS (`make place`, `cts`, `global-route`, `route`, `gds` on the way), then `signoff run signoff/tcc.toml` in both modes, the IHP reference's early run, and the project's own checks: the scan shift simulation through every chain on the final database, the four-state reset simulation on the final netlist, the idle power ratio, the clock tree check, the floorplan check, the IHP port check, and the hand-off views (`make views`: GDS, LEF, Liberty and SPEF per corner, netlist, SDC). It prints one line per step into `build/signoff/results.txt`. Stages are saved under `build/` and rerun only when the content of their inputs changes, at a fixed `NUM_CORES` of 8.
+which runs the flow from synthesis to GDS (`make place`, `cts`, `global-route`, `route`, `gds` on the way), then `signoff run signoff/tcc.toml` in both modes, the IHP reference's early run, and the project's own checks: the scan shift simulation through every chain on the final database, the four-state reset simulation on the final netlist, the idle power ratio, the clock tree check, the floorplan check, the IHP port check, and the hand-off views (`make views`: GDS, LEF, Liberty and SPEF per corner, netlist, SDC). It prints one line per step into `build/signoff/results.txt`. Stages are saved under `build/` and rerun only when the content of their inputs changes, at a fixed `NUM_CORES` of 8. From a clean checkout it took 3 h 4 min on this machine (run r4), 1 h 48 min of it in detailed routing.
 
 Other targets: `make peaks-count`, `make floorplan-size`, `make check-floorplan`, `make reset-x-rtl`, `make reset-x-netlist`, `make scan-shift`, `make clock-check`, `make idle-power`, `make lane-hold-selftest`, `make ihp-synth`, `make ihp-port-check`.
 
@@ -75,16 +75,13 @@ The RTL is frozen at commit b6c741b (specification, RTL freeze). A later change 
 
 ## Open items
 
-Every failing check of run r3 and what we know of its cause. The same items stand in `signoff/pending`.
+Every failing check of run r4 and what we know of its cause. The same items stand in `signoff/pending`.
 
-- Detailed routing (checks routing, drc, lvs, antenna): the router was capped at five iterations for this pass and stopped at 2,668 violations, still halving each iteration, mostly met1 shorts and spacing where the band meets the macro rows. DRC then finds 663 violations (538 of m1.2), LVS 180 shorts, and 131 nets break the antenna ratio, since post-route antenna repair was skipped with the cap. Next: let the router finish as a scripted stage on the routed database, with the antenna rounds.
-- Clock tree (check clocks; own skew and insertion check): the shared gate drives its 815 um wire to the first buffer of its tree directly (701 fF against 334 fF), so the shared branch arrives 2.5 ns after the mean at ss and the output registers fail sign-off's port skew by 2.48 ns. Insertion is 7.66 ns and skew 3.31 ns at ss with extracted parasitics. Next: a first buffer beside each gate, a trunk with a repeater from the port, and lighter tree levels (floorplan document, Clocks).
-- Capture order at ff: `u_lane1/u_bank1_ram` misses by 0.026 ns because its capture registers sit on two leaves that part high in the tree. Next: one leaf for all capture registers of a macro.
-- Slack: setup -0.847 ns at ss on 57 endpoints (worst `u_lane0/u_histogram/u_bin_buffer/count_q[2]` to `u_lane0/u_input_buffer/hit_ready`, a lane-to-free-branch path that the repair at global route had closed at +0.06 ns with estimated parasitics); hold -0.362 ns at ss on 13 endpoints and -0.031 ns at ff on 10, from the clock-tree skew above.
-- Electrical: 1,293 pins over the 1.5 ns slew limit at ss (worst 4.77 ns on `u_lane1/u_region_unit/u_peak_slots`) and 117 over capacitance, the worst the shared gate's output; the repair at global route worked on estimated wires, and the capped routing left long detours.
-- rtl: 86 of 13,104 registers' next states differ from the RTL, all in `u_sorter.queue_q`, an unpacked array of two 43-bit packed structs. The final netlist names bits `queue_q[0][43]` to `[56]`, which the RTL does not have, so the two reads split the array's 86 bits differently and the check pairs the wrong registers. equiv (final against synthesized netlist) and gate-level simulation of both netlists pass, so we take it for a naming mismatch, not yet proven. Next: keep register names through synthesis, or, under the freeze rule, declare the queue as a packed array.
-- structure and crossings: the constant `cluster_data[20:0]`, the unread `ahb_htrans[0]` and the 83 crossings had no entries in this run; the entries are now in `signoff/tcc.toml`, and with them `signoff run --only structure,crossings` on the same database passes both (7 of 7 and 8 of 8 items).
-- `scan_out[3]` is unknown after reset in the four-state simulation: chain 3 ends on `u_lane1/u_time_correction/stage5_walk_high_q[8]`, a pipeline register with a reset but no enable, which loads unknown calibration data. Next: let the stitch end each chain on a register with an enable, which holds its reset value until traffic, at the next placement.
+- Shift mode (checks slack and clocks): in shift mode the fabric registers are clocked through `u_hclk_mux`, whose `core_clk` input `flow/sky130/clock_attach.tcl` hangs on the nearest leaf of the free branch in the south-east. The mux, the fabric gate and the fabric tree add 2.5 ns after that leaf, so these registers' clock arrives at 7.38 ns against the core registers' mean of 4.18 ns at ss. Hold then misses by 1.769 ns at ss (60 endpoints, the AHB inputs and `scan_in[7]`), 1.093 ns at tt and 0.737 ns at ff, and the fabric port registers stand 2.68 ns from the mean against 1.5 ns. Next: hang the mux input on a free-branch net that arrives about 2.5 ns before the leaves, with a repeater on the wire to the corner (tree stage).
+- Electrical: 943 pins over the 1.5 ns slew limit and 49 over capacitance at ss (5 and 2 at tt), the worst on the reset distribution of `u_reset_control` (2.82 ns) and behind placement buffers (277 fF). The repair at global route judged estimated wires. `flow/sky130/eco.tcl` repairs them on a copy of the routed database (105 cells resized, 34 buffers) but stopped at its legality check on a new buffer beside a macro (trial e4), so it is not a flow stage yet.
+- Antenna: one net, `u_lane1/u_histogram/u_bin_buffer/net4160`, has a ratio of 666 against 400 on met3 after two post-route antenna rounds.
+- Clocks at tt: one clock pin, `u_bridge/u_request_sync/first_stage_q`, sees 165.6 ps of slew against 150 ps.
+- Core clock at ss: insertion delay 5.16 ns against 3.5 ns, and skew 0.694 ns against 0.6 ns, with extracted parasitics (ff: 1.85 and 0.254 ns, met). The floorplan document (Clocks) traces where the insertion delay goes; in run r4 a lane register's clock reaches its gate at 1.04 ns at ss, leaves it at 1.56 ns and passes eight buffers after it, three of them for balancing.
 - IR drop is fed over all met5 straps, which the block takes as its pins; real feed points (`power.sources`) would give a larger figure.
 - The outline (core 1,977.54 x 1,319.20 um) should join the locked limits with the RTL freeze.
-- `make signoff` has not run from a clean checkout in one go: the stages of run r3 were built step by step in this session, and detailed routing was started through ORFS on 13 threads (the Makefile pins 8).
+- Run r4 was started three times in its clone (runs record, run r4), and the third start rebuilt every stage because of a Makefile fault fixed since (commit db5ae12); every result comes from commit ffb7160, but `make signoff` has not yet run through in a single start.
