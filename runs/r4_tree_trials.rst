@@ -83,4 +83,7 @@ ECO trials
 
 * e4, on a copy of run r4's routed database, which the router had finished with no violations: before the repair the script read +0.65 ns of setup and +0.14 ns of hold, against sign-off's +0.619 and +0.138 ns. ``repair_design`` resized 105 cells and added 34 buffers, and the script then stopped at ``check_placement``: a padding check failed on ``u_lane1/u_bank1_ram/u_macro_52``, a new buffer beside the macro (DPL-0033). The router was not reached.
 
+* e5: e4 with the legality check reported and passed over (``TCC_ECO_PLACEMENT_CHECK=0``): the wires of 320 nets were destroyed, and the router stopped again with DRT-1010 in its first iteration, on ``u_lane1/u_cal_ram/_0_`` and on reset nets near the west edge (``net4537``, ``net4543``, ``net4545``). The same nets in the routed database before the ECO have no diagonal segment (checked by decoding their wires).
+* e6: e5 with every wire that global routing's incremental end might leave destroyed after it: it left none (0 nets), and the router stopped with the same DRT-1010 errors (74 of them). The cause is not found.
+
 The ECO is therefore not a stage of the flow yet (runs/r4_release.rst, Diagnosis).

@@ -6,7 +6,7 @@ The time-histogram cluster concentrator (TCC) of our timing-layer front-end ASIC
 
 Run r4 after detailed routing and finishing (ORFS's final routing picture, reduced; flow and RTL at commit ffb7160): the six SRAMs in pink, the central band with lane 0 above lane 1, the shared logic and the AHB side in the east bay. The router finished with no violations.
 
-**Status: not signed off.** Run r4 built the block from a clean checkout with `make signoff` (commit ffb7160, every stage rebuilt) and routed it to zero router, DRC and LVS violations. `signoff run signoff/tcc.toml` passed 22 checks. routing, drc and lvs failed only on their pending rows from run r3, which no longer matched anything and are now removed; antenna (one net), slack (hold in shift mode), clocks (shift-mode port skew, one clock pin's slew) and electrical (slew and capacitance) stay open under their pending rows. Functional setup and hold are met at every corner. The open items below list every failure with its cause as far as it is known.
+**Status: not signed off.** Run r4 built the block from a clean checkout with `make signoff` (commit ffb7160, every stage rebuilt) and routed it to zero router, DRC and LVS violations. `signoff run signoff/tcc.toml` passed 22 checks. routing, drc and lvs failed only on their pending rows from run r3, which no longer matched anything and are now removed (rerun with `--only` on the same database: all three pass); antenna (one net), slack (hold in shift mode), clocks (shift-mode port skew, one clock pin's slew) and electrical (slew and capacitance) stay open under their pending rows. Functional setup and hold are met at every corner. The open items below list every failure with its cause as far as it is known.
 
 ## Targets and results
 
@@ -78,7 +78,7 @@ The RTL is frozen at commit b6c741b (specification, RTL freeze). A later change 
 Every failing check of run r4 and what we know of its cause. The same items stand in `signoff/pending`.
 
 - Shift mode (checks slack and clocks): in shift mode the fabric registers are clocked through `u_hclk_mux`, whose `core_clk` input `flow/sky130/clock_attach.tcl` hangs on the nearest leaf of the free branch in the south-east. The mux, the fabric gate and the fabric tree add 2.5 ns after that leaf, so these registers' clock arrives at 7.38 ns against the core registers' mean of 4.18 ns at ss. Hold then misses by 1.769 ns at ss (60 endpoints, the AHB inputs and `scan_in[7]`), 1.093 ns at tt and 0.737 ns at ff, and the fabric port registers stand 2.68 ns from the mean against 1.5 ns. Next: hang the mux input on a free-branch net that arrives about 2.5 ns before the leaves, with a repeater on the wire to the corner (tree stage).
-- Electrical: 943 pins over the 1.5 ns slew limit and 49 over capacitance at ss (5 and 2 at tt), the worst on the reset distribution of `u_reset_control` (2.82 ns) and behind placement buffers (277 fF). The repair at global route judged estimated wires. `flow/sky130/eco.tcl` repairs them on a copy of the routed database (105 cells resized, 34 buffers) but stopped at its legality check on a new buffer beside a macro (trial e4), so it is not a flow stage yet.
+- Electrical: 943 pins over the 1.5 ns slew limit and 49 over capacitance at ss (5 and 2 at tt), the worst on the reset distribution of `u_reset_control` (2.82 ns) and behind placement buffers (277 fF). The repair at global route judged estimated wires. `flow/sky130/eco.tcl` repairs them on a copy of the routed database (105 cells resized, 34 buffers) but stopped at its legality check on a new buffer beside a macro (trial e4), and with that check passed over the router stopped on non-orthogonal wires whose cause is not found (trials e5, e6), so it is not a flow stage yet.
 - Antenna: one net, `u_lane1/u_histogram/u_bin_buffer/net4160`, has a ratio of 666 against 400 on met3 after two post-route antenna rounds.
 - Clocks at tt: one clock pin, `u_bridge/u_request_sync/first_stage_q`, sees 165.6 ps of slew against 150 ps.
 - Core clock at ss: insertion delay 5.16 ns against 3.5 ns, and skew 0.694 ns against 0.6 ns, with extracted parasitics (ff: 1.85 and 0.254 ns, met). The floorplan document (Clocks) traces where the insertion delay goes; in run r4 a lane register's clock reaches its gate at 1.04 ns at ss, leaves it at 1.56 ns and passes eight buffers after it, three of them for balancing.
