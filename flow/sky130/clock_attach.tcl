@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
 set sram_buffer [$db findMaster $::env(TCC_SRAM_CLOCK_BUFFER)]
-set mux_buffer [$db findMaster sky130_fd_sc_hd__clkbuf_8]
+set mux_buffer [$db findMaster sky130_fd_sc_hd__clkbuf_16]
 
 proc tcc_late_arrival {iterm} {
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
@@ -185,25 +185,119 @@ foreach record $::tcc_detached {
     incr hung
 }
 
-# The mux takes the leaf net of the nearest register on the free branch, so
-# that in test mode the fabric registers are clocked about as late as the
-# core's and the root gates' own net carries no long wire.
+# The mux input, used in test mode only, clocks the fabric registers through
+# the mux, the fabric gate and the fabric tree. Hung on a leaf of the free
+# branch (run r4), those registers came 3.2 ns after the core registers' mean
+# at ss in shift mode: hold missed on the AHB inputs and scan_in[7], and the
+# fabric port registers missed the port-skew limit. The input now hangs on
+# the free-branch net from which the fabric registers' estimated arrival
+# comes nearest the core registers' mean: the net's own arrival, a chain of
+# clkbuf_16 from beside the net's driver to the mux with a repeater every
+# 450 um (TCC_MUX_STAGE_NS each, 0.3 ns by default, the slow corner's figure
+# in run r4), the mux (0.45 ns) and the fabric tree below it, measured on
+# hclk. The chain is built once, before balancing; a second call leaves it.
+proc tcc_mean_arrival {insts} {
+    set sum 0.0
+    set count 0
+    foreach inst $insts {
+        set arrival [tcc_late_arrival [tcc_clock_iterm $inst]]
+        if {$arrival >= 0} {
+            set sum [expr {$sum + $arrival}]
+            incr count
+        }
+    }
+    return [expr {$count ? $sum / $count : -1}]
+}
+
 foreach record $::tcc_detached {
     lassign $record inst_name pin_name old_net
     if {$inst_name ne "u_hclk_mux/u_cell"} continue
-    set iterm [[$block findInst $inst_name] findITerm $pin_name]
-    set box [$iterm getBBox]
-    set nearest 1e30
-    set source NULL
-    foreach register [dict get $branch_registers free] {
-        lassign [$register getLocation] x y
-        set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
-        if {$distance < $nearest} {
-            set nearest $distance
-            set source [[tcc_clock_iterm $register] getNet]
+    set mux [$block findInst $inst_name]
+    set iterm [$mux findITerm $pin_name]
+    if {[$block findInst clkhang_hclk_mux] ne "NULL"} {
+        incr hung
+        continue
+    }
+    set stage_ns 0.3e-9
+    if {[info exists ::env(TCC_MUX_STAGE_NS)]} {
+        set stage_ns [expr {$::env(TCC_MUX_STAGE_NS) * 1e-9}]
+    }
+    set mux_ns 0.45e-9
+
+    # the core registers' mean and the fabric tree's latency below the mux
+    # core: the free branch and the three core gates; fabric: the registers
+    # below the fabric gate and those the mux clocks directly
+    set core_registers {}
+    set fabric_registers {}
+    foreach {branch registers} $branch_registers {
+        if {$branch in {free u_lane0_gate u_lane1_gate u_shared_gate}} {
+            lappend core_registers {*}$registers
+        } elseif {$branch in {none u_ahb_gate}} {
+            lappend fabric_registers {*}$registers
         }
     }
-    tcc_hang $block $mux_buffer clkhang_hclk_mux $source $iterm
+    set mean [tcc_mean_arrival $core_registers]
+    set mux_output [tcc_late_arrival [$mux findITerm X]]
+    set fabric_mean [tcc_mean_arrival $fabric_registers]
+    if {$mean < 0 || $fabric_mean < 0 || $mux_output < 0} {
+        error "clock_attach.tcl: no arrivals to place the mux input by (core $mean, fabric $fabric_mean, mux $mux_output)"
+    }
+    set below [expr {$fabric_mean - $mux_output}]
+
+    # candidates: the port's net and every net that a free-branch clock buffer drives
+    set box [$iterm getBBox]
+    set mux_x [[$mux getBBox] xMin]
+    set mux_y [[$mux getBBox] yMin]
+    set candidates {}
+    set port [$block findBTerm core_clk]
+    foreach inst [$block getInsts] {
+        if {![regexp {__clkbuf_} [[$inst getMaster] getName]]} continue
+        if {[string match clkhang_* [$inst getName]] || [string match clkbalance_* [$inst getName]]} continue
+        set output [$inst findITerm X]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        if {[tcc_branch [$output getNet]] ne "free"} continue
+        lappend candidates [list [$output getNet] $inst [tcc_late_arrival $output]]
+    }
+    set best NULL
+    set best_error 1e30
+    foreach candidate $candidates {
+        lassign $candidate net driver arrival
+        if {$arrival < 0} continue
+        lassign [$driver getLocation] x y
+        set length [expr {(abs($x - $mux_x) + abs($y - $mux_y)) / double($dbu)}]
+        set stages [expr {int(ceil($length / 450.0))}]
+        set estimate [expr {$arrival + $stages * $stage_ns + $mux_ns + $below}]
+        set miss [expr {abs($estimate - $mean)}]
+        if {$miss < $best_error} {
+            set best_error $miss
+            set best $candidate
+        }
+    }
+    if {$best eq "NULL"} {
+        error "clock_attach.tcl: no free-branch net for the mux input"
+    }
+    lassign $best source driver arrival
+    lassign [$driver getLocation] x0 y0
+    set length [expr {(abs($x0 - $mux_x) + abs($y0 - $mux_y)) / double($dbu)}]
+    set stages [expr {int(ceil($length / 450.0))}]
+
+    # the chain: the hang buffer beside the driver, repeaters on the line
+    $iterm disconnect
+    set previous $source
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set fraction [expr {double($stage) / $stages}]
+        set name [expr {$stage == 0 ? "clkhang_hclk_mux" : "clkhang_hclk_mux_$stage"}]
+        set buffer [odb::dbInst_create $block $mux_buffer $name]
+        $buffer setLocation [expr {int($x0 + $fraction * ($mux_x - $x0))}] [expr {int($y0 + $fraction * ($mux_y - $y0))}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $previous
+        set previous [odb::dbNet_create $block ${name}_clk]
+        $previous setSigType CLOCK
+        [$buffer findITerm X] connect $previous
+    }
+    $iterm connect $previous
+    utl::info FLW 918 [format "clock_attach.tcl: mux input on %s (%.3f ns), %d stages over %.0f um, fabric tree %.3f ns, core mean %.3f ns, estimate off by %.3f ns" \
+        [$source getName] [expr {$arrival * 1e9}] $stages $length [expr {$below * 1e9}] [expr {$mean * 1e9}] [expr {$best_error * 1e9}]]
     incr hung
 }
 utl::info FLW 911 "clock_attach.tcl: $hung clock pins hung on the tree"
