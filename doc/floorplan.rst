@@ -142,7 +142,7 @@ The die's centre is at (998.89, 670.48).
 
 The tree is built in three steps. Before TritonCTS runs, ``flow/sky130/clock_detach.tcl`` takes the twelve SRAM clock pins and the ``core_clk`` input of ``u_hclk_mux`` off their nets. The tree builder would otherwise give the macros a tree of their own, with nothing to order them against their capture registers, and balance the test-mode mux input in the south-east corner with the root gates, which pulled the root buffer 450 um away from the gates. TritonCTS then builds an H-tree below each gate and one for the free branch, without dummy loads and without non-default rules (global routing had to drop those rules to relieve congestion).
 
-After the tree, ``flow/sky130/clock_attach.tcl`` hangs each SRAM clock pin behind its own sky130_fd_sc_hd__clkbuf_4 beside the pin. The buffer is fed from the leaf net that reaches the macro's capture registers last: the ``read_data_q`` registers for ``clk1``, the ``port0_read_data_q`` registers for the calibration RAMs' ``clk0``, and the nearest register of the same branch for the banks' ``clk0``, which have no read-back. The macro's edge thus follows every capture register's by one buffer, which is what keeps the read data until the registers have sampled it (Memories, in the specification). The mux input hangs on the nearest leaf of the free branch. ``flow/sky130/clock_trunk.tcl`` then cuts each gate's wire to its tree's first buffer into pieces of 450 um at most, with a sky130_fd_sc_hd__clkbuf_16 at each cut: in run r3 the shared gate drove 815 um alone, the routed wire took 3,436 um, mostly on met1 and met2, and the shared branch came 3 ns late at ss. Once the flow has repaired timing, ``flow/sky130/clock_balance.tcl`` delays early branches. It puts one buffer ahead of the highest clock buffer whose whole branch is more than 0.3 ns earlier than the latest register, or moves early registers off a buffer that also drives later branches to a buffer of their own, placed at their centre and sized to their number, and repeats until no branch is a step early. The SRAM pins are left out of its target, since each hangs one buffer after its capture registers on purpose, and are hung again afterwards, because balancing may have delayed a capture register's branch.
+After the tree, ``flow/sky130/clock_attach.tcl`` hangs each SRAM clock pin behind its own sky130_fd_sc_hd__clkbuf_4 beside the pin. The buffer is fed from the leaf net that reaches the macro's capture registers last: the ``read_data_q`` registers for ``clk1``, the ``port0_read_data_q`` registers for the calibration RAMs' ``clk0``, and the nearest register of the same branch for the banks' ``clk0``, which have no read-back. The macro's edge thus follows every capture register's by one buffer, which is what keeps the read data until the registers have sampled it (Memories, in the specification). The mux input, which clocks the fabric registers in test mode through the mux, the fabric gate and the fabric tree, hangs on the free-branch net from which their estimated arrival comes nearest the core registers' mean: the net's arrival, a chain of sky130_fd_sc_hd__clkbuf_16 from beside the net's driver to the mux with one every 450 um (0.3 ns each at ss), the mux (0.45 ns) and the fabric tree's latency below the mux, measured on ``hclk``. Until commit 30f9738 it hung on the nearest leaf of the free branch, and in run r4 the fabric registers came 3.2 ns after the core mean in shift mode. ``flow/sky130/clock_trunk.tcl`` then cuts each gate's wire to its tree's first buffer into pieces of 450 um at most, with a sky130_fd_sc_hd__clkbuf_16 at each cut: in run r3 the shared gate drove 815 um alone, the routed wire took 3,436 um, mostly on met1 and met2, and the shared branch came 3 ns late at ss. Once the flow has repaired timing, ``flow/sky130/clock_balance.tcl`` delays early branches. It puts one buffer ahead of the highest clock buffer whose whole branch is more than 0.3 ns earlier than the latest register, or moves early registers off a buffer that also drives later branches to a buffer of their own, placed at their centre and sized to their number, and repeats until no branch is a step early. The SRAM pins are left out of its target, since each hangs one buffer after its capture registers on purpose, and are hung again afterwards, because balancing may have delayed a capture register's branch.
 
 ``make clock-check`` measures the result at each corner in a session of its own (``scripts/clock_arrivals.tcl``, ``scripts/clock_tree_check.py``). It takes every flip-flop and macro clock pin on ``core_clk``: insertion delay is the latest arrival, skew the spread of the latest arrivals. For the capture order it compares the macro pin's earliest arrival with each capture register's latest one, both counted from the last stage that their clock paths share, and asks for the register's library hold time plus the 50 ps hold uncertainty. The self-test ``make clock-check-selftest`` must fail on a bad arrival file.
 

@@ -1,4 +1,4 @@
-Clock-tree trials c9 to c15 and the ECO trials e1 to e3
+Clock-tree trials c9 to c16 and the ECO trials e1 to e6
 ========================================================
 
 Trials on copies of a placed database, through the clock-tree stage only (``do-4_1_cts`` of ORFS with the committed design configuration and the trial's scripts), judged by the balancer's log lines and by ``make clock-check`` with placement parasitics. c9 to c11 used the p4 placement of run r3, c12 to c15 the placement of run r4 (commit e31a334 and later: chains that end on a register with an enable, the sorter change). Four threads each, six for c14 and c15.
@@ -54,6 +54,11 @@ Trials
      - 4.76, converged in five passes
      - 5.05
      - 0.57
+   * - c16
+     - c15 with the mux input hung by estimated arrival (commit 30f9738)
+     - 4.67, converged in six passes
+     - 4.99
+     - 0.62
 
 c9: ``repair_clock_nets`` with a 250 um limit found 48 long clock nets and put 96 buffers into them, the tree's own upper nets as well, which the tree builder had balanced; the balancer then chased the latest sink from 7.38 to 8.27 ns. Only the gates' wires are cut since (``flow/sky130/clock_trunk.tcl``).
 
@@ -71,6 +76,15 @@ c12 to c15: on the new placement the balancer's second pass jumped from 4.63 to 
    PASS capture_order_fast: worst u_lane0/u_cal_ram/u_macro/clk0 ... 0.120 ns to spare
 
 The release run r4 builds the same tree (its balancer log equals c15's line for line).
+
+c16 (commit 30f9738, after run r4): the test-mode mux input hangs on the free-branch net from which the fabric registers' estimated arrival comes nearest the core registers' mean (floorplan document, Clocks), in place of the nearest free-branch leaf. On run r4's placement the script chose ``clknet_0_core_clk`` (0.970 ns), four clkbuf_16 stages over 1,529 um, with the fabric tree at 1.815 ns below the mux and the core mean at 4.252 ns (estimate 0.183 ns off). The balancer converged at 4.667 ns. A shift-mode session on the tree-stage database (``flow/sdc/tcc_shift.sdc``, ss, placement parasitics) read the worst hold slack:
+
+.. code-block:: text
+
+   c15 (run r4's tree)   u_ahb_slave/state_q[1]$_DFFE_PN0P_/D   -2.07 (VIOLATED)
+   c16                   u_ahb_slave/state_q[1]$_DFFE_PN0P_/D   +0.43 (MET)
+
+``make clock-check`` on c16: insertion 4.986 ns and skew 0.615 ns at ss, 1.930 and 0.246 ns at ff, capture order met at both corners (+0.491 and +0.097 ns). The change has not been routed or signed off.
 
 ECO trials
 ----------
