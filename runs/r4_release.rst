@@ -148,7 +148,7 @@ Diagnosis and next steps
 ------------------------
 
 * Shift mode (slack, clocks): the fabric registers are clocked in shift mode through ``u_hclk_mux``, whose ``core_clk`` input ``clock_attach.tcl`` hangs on the nearest leaf of the free branch. The mux and the fabric tree add 2.5 ns after that leaf, so the fabric registers come 2.7 ns after the core registers' mean, which both the port-skew limit of shift mode (1.5 ns) and the hold checks on the AHB inputs and ``scan_in[7]`` see. The fix is in the tree stage: hang the mux input on a free-branch net that arrives about 2.5 ns before the leaves, with a repeater on the wire to the south-east corner.
-* Electrical: 943 pins over the slew limit at ss, the worst on the reset distribution of ``u_reset_control`` and behind ``place*`` buffers, and 49 over capacitance. The repair at global route judged estimated wires. ``flow/sky130/eco.tcl`` on a copy of this run's routed database (trial e4) read +0.65 ns setup and +0.14 ns hold before repair, within 0.03 ns of sign-off, repaired 105 cells and added 34 buffers for slew and capacitance, and then failed ``check_placement`` (a padding check on a new buffer beside ``u_lane1/u_bank1_ram``); passed over in trials e5 and e6, the router stopped with DRT-1010 (non-orthogonal wire) on nets whose wires in this database are orthogonal. The ECO is not yet a flow stage.
+* Electrical: 943 pins over the slew limit at ss, the worst on the reset distribution of ``u_reset_control`` and behind ``place*`` buffers, and 49 over capacitance. The repair at global route judged estimated wires. Two examples from the final database: ``u_reset_control/_14_`` (inv_2) drives net ``u_reset_control/_01_``, 2,024 um of wire to four loads between x = 186 and 1,709 um (2.59 ns at ss); ``u_lane0/u_bank1_ram/place5676`` (buf_2) drives 57 pins over 910 um, among them ``u_lane0/u_bank1_ram/u_macro/addr0[5]`` (2.49 ns). The resizer's default wire limit was 3,160 um. ``flow/sky130/eco.tcl`` on a copy of this run's routed database (trial e4) read +0.65 ns setup and +0.14 ns hold before repair, within 0.03 ns of sign-off, repaired 105 cells and added 34 buffers for slew and capacitance, and then failed ``check_placement`` (a padding check on a new buffer beside ``u_lane1/u_bank1_ram``); passed over in trials e5 and e6, the router stopped with DRT-1010 (non-orthogonal wire) on nets whose wires in this database are orthogonal. The ECO is not yet a flow stage.
 * Antenna: one net, ``u_lane1/u_histogram/u_bin_buffer/net4160``, ratio 666 against 400 on met3, which the flow's own check also reports after two rounds.
 * Clock-pin slew at tt: one pin over 150 ps (``u_bridge/u_request_sync/first_stage_q``, 165.6 ps).
 * Insertion delay: 5.16 ns at ss against 3.5 ns (floorplan document, Clocks).

@@ -77,8 +77,8 @@ The RTL is frozen at commit b6c741b (specification, RTL freeze). A later change 
 
 Every failing check of run r4 and what we know of its cause. The same items stand in `signoff/pending`.
 
-- Shift mode (checks slack and clocks): in shift mode the fabric registers are clocked through `u_hclk_mux`, whose `core_clk` input `flow/sky130/clock_attach.tcl` hangs on the nearest leaf of the free branch in the south-east. The mux, the fabric gate and the fabric tree add 2.5 ns after that leaf, so these registers' clock arrives at 7.38 ns against the core registers' mean of 4.18 ns at ss. Hold then misses by 1.769 ns at ss (60 endpoints, the AHB inputs and `scan_in[7]`), 1.093 ns at tt and 0.737 ns at ff, and the fabric port registers stand 2.68 ns from the mean against 1.5 ns. Commit 30f9738 hangs the mux input where the fabric registers' estimated arrival meets the core mean (on the root's output net, through four clkbuf_16 stages); at the tree stage on run r4's placement the worst shift-mode hold at ss goes from -2.07 to +0.43 ns with placement parasitics (trial c16). It has not been routed or signed off yet.
-- Electrical: 943 pins over the 1.5 ns slew limit and 49 over capacitance at ss (5 and 2 at tt), the worst on the reset distribution of `u_reset_control` (2.82 ns) and behind placement buffers (277 fF). The repair at global route judged estimated wires. `flow/sky130/eco.tcl` repairs them on a copy of the routed database (105 cells resized, 34 buffers) but stopped at its legality check on a new buffer beside a macro (trial e4), and with that check passed over the router stopped on non-orthogonal wires whose cause is not found (trials e5, e6), so it is not a flow stage yet.
+- Shift mode (checks slack and clocks): in shift mode the fabric registers are clocked through `u_hclk_mux`, whose `core_clk` input `flow/sky130/clock_attach.tcl` hung in run r4 on the nearest leaf of the free branch in the south-east. The mux, the fabric gate and the fabric tree add 2.5 ns after that leaf, so these registers' clock arrives at 7.38 ns against the core registers' mean of 4.18 ns at ss. Hold then misses by 1.769 ns at ss (60 endpoints, the AHB inputs and `scan_in[7]`), 1.093 ns at tt and 0.737 ns at ff, and the fabric port registers stand 2.68 ns from the mean against 1.5 ns. Commit 30f9738 hangs the mux input where the fabric registers' estimated arrival meets the core mean (on the root's output net, through four clkbuf_16 stages); at the tree stage on run r4's placement the worst shift-mode hold at ss goes from -2.07 to +0.43 ns with placement parasitics (trial c16). It has not been routed or signed off yet.
+- Electrical: 943 pins over the 1.5 ns slew limit and 49 over capacitance at ss (5 and 2 at tt), the worst on the reset distribution of `u_reset_control` (2.82 ns) and behind placement buffers (277 fF). The repair at global route judged estimated wires and left, for example, `u_reset_control/_14_` (inv_2) driving 2,024 um of wire to four loads across the die, and `u_lane0/u_bank1_ram/place5676` (buf_2) driving 57 pins over 910 um into an SRAM address pin (2.49 ns against the SDC's 1.5 ns). Next: repair with a slew and capacitance margin after global routing, where the flow's estimates fall short of the extracted wires. `flow/sky130/eco.tcl` repairs them on a copy of the routed database (105 cells resized, 34 buffers) but stopped at its legality check on a new buffer beside a macro (trial e4), and with that check passed over the router stopped on non-orthogonal wires whose cause is not found (trials e5, e6), so it is not a flow stage yet.
 - Antenna: one net, `u_lane1/u_histogram/u_bin_buffer/net4160`, has a ratio of 666 against 400 on met3 after two post-route antenna rounds.
 - Clocks at tt: one clock pin, `u_bridge/u_request_sync/first_stage_q`, sees 165.6 ps of slew against 150 ps.
 - Core clock at ss: insertion delay 5.16 ns against 3.5 ns, and skew 0.694 ns against 0.6 ns, with extracted parasitics (ff: 1.85 and 0.254 ns, met). The floorplan document (Clocks) traces where the insertion delay goes; in run r4 a lane register's clock reaches its gate at 1.04 ns at ss, leaves it at 1.56 ns and passes eight buffers after it, three of them for balancing.
