@@ -6,8 +6,8 @@
 # is clean or for 30 iterations at most, so a run that does not converge ends
 # with its violations in the database for sign-off to report.
 export DETAILED_ROUTE_END_ITERATION = 30
-# Antenna repair after detailed routing, two rounds at most: each round
+# Antenna repair after detailed routing, three rounds at most: each round
 # reroutes the touched nets. Run r3 skipped it and left 131 nets over the
-# ratio at sign-off.
+# ratio at sign-off; run r4, with two rounds, left one net (666 against 400).
 export SKIP_ANTENNA_REPAIR_POST_DRT = 0
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3

@@ -19,5 +19,14 @@ if {[info exists ::env(TCC_CLOCK_LAYERS)]} {
 }
 set_routing_layers -signal met1-met4 -clock $clock_layers
 
+# Slew and capacitance repair at this stage with 30% of margin: it works on
+# global-route parasitics, and run r4's sign-off, on extracted wires, found 943
+# slew and 49 capacitance pins over the limit at ss that this repair had left
+# (e.g. an inv_2 on 2,024 um of reset wire). The flow's repair_design_helper
+# reads these two settings; they are set here so that placement, which also
+# reads them, is unchanged.
+set ::env(SLEW_MARGIN) 30
+set ::env(CAP_MARGIN) 30
+
 source $::env(TCC_HOOKS)/padding.tcl
 source $::env(TCC_HOOKS)/supplies.tcl
