@@ -47,6 +47,7 @@ FLOORPLAN_INPUTS = $(CONFIG) $(SDC) $(addprefix $(HOOKS)/,macros.tcl tapcell.tcl
 PLACE_INPUTS = $(CONFIG) $(SDC) $(addprefix $(HOOKS)/,scan_stitch.tcl pins.tcl padding.tcl detail_place.tcl supplies.tcl)
 CTS_INPUTS = $(CONFIG) $(BACKEND) $(SDC) $(addprefix $(HOOKS)/,padding.tcl clock_detach.tcl clock_balance.tcl clock_attach.tcl clock_trunk.tcl post_cts.tcl supplies.tcl)
 ROUTE_INPUTS = $(CONFIG) $(BACKEND) $(SDC) $(addprefix $(HOOKS)/,global_route.tcl antennas.tcl padding.tcl supplies.tcl)
+ECO_INPUTS = $(CONFIG) $(BACKEND) $(DETAIL) $(SDC) $(addprefix $(HOOKS)/,eco.tcl eco_extract.tcl padding.tcl supplies.tcl)
 
 # A stage's hash file is rewritten only when the content of its inputs or the
 # settings change, so checkout dates never cause a rerun. Comment lines of
@@ -61,7 +62,7 @@ define write_hash
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-.PHONY: all kit synth floorplan place ci-place cts global-route route gds signoff \
+.PHONY: all kit synth floorplan place ci-place cts global-route route eco gds signoff \
 	check-floorplan check-floorplan-selftest floorplan-size clean-flow FORCE
 .DEFAULT_GOAL := place
 
@@ -174,10 +175,33 @@ $(STAMPS)/route.done: $(STAMPS)/global_route.done $(STAMPS)/detail.hash
 
 global-route: $(STAMPS)/global_route.done
 
+# ECO on the routed database: slew, capacitance, setup and hold repaired on
+# extracted parasitics, the changed nets routed again (eco.tcl). Parasitics
+# are extracted in sessions of their own (eco_extract.tcl), before the ECO from
+# 5_3_fillcell.odb and after it from the 5_route.odb that it writes, whose
+# figures the last log reports. The stage always starts from 5_3_fillcell.odb.
+eco: $(STAMPS)/eco.done
+
+$(STAMPS)/eco.hash: FORCE
+	$(call write_hash,$(ECO_INPUTS),)
+
+$(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.hash
+	rm -rf $(RESULTS)/eco_spef $(RESULTS)/eco_after_spef $(RESULTS)/5_route.odb
+	$(ORFS) run RUN_SCRIPT=$(HOOKS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+		TCC_ECO_INPUT=5_3_fillcell.odb TCC_ECO_SPEF_DIR=$(RESULTS)/eco_spef > /dev/null
+	test -s $(RESULTS)/eco_spef/slow.spef && test -s $(RESULTS)/eco_spef/fast.spef
+	$(ORFS) run RUN_SCRIPT=$(HOOKS)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
+		TCC_ECO_SPEF_DIR=$(RESULTS)/eco_spef > /dev/null
+	test -s $(RESULTS)/5_route.odb
+	$(ORFS) run RUN_SCRIPT=$(HOOKS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_after \
+		TCC_ECO_INPUT=5_route.odb TCC_ECO_SPEF_DIR=$(RESULTS)/eco_after_spef TCC_ECO_REPORT=1 > /dev/null
+	rm -rf $(RESULTS)/eco_spef $(RESULTS)/eco_after_spef
+	@touch $@
+
 # Finishing: final database, reports and the merged GDS
 gds: $(STAMPS)/gds.done
 
-$(STAMPS)/gds.done: $(STAMPS)/route.done
+$(STAMPS)/gds.done: $(STAMPS)/eco.done
 	$(ORFS) do-finish do-gds
 	@touch $@
 

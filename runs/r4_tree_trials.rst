@@ -1,4 +1,4 @@
-Clock-tree trials c9 to c16 and the ECO trials e1 to e6
+Clock-tree trials c9 to c16 and the ECO trials e1 to e9
 ========================================================
 
 Trials on copies of a placed database, through the clock-tree stage only (``do-4_1_cts`` of ORFS with the committed design configuration and the trial's scripts), judged by the balancer's log lines and by ``make clock-check`` with placement parasitics. c9 to c11 used the p4 placement of run r3, c12 to c15 the placement of run r4 (commit e31a334 and later: chains that end on a register with an enable, the sorter change). Four threads each, six for c14 and c15.
@@ -100,4 +100,11 @@ ECO trials
 * e5: e4 with the legality check reported and passed over (``TCC_ECO_PLACEMENT_CHECK=0``): the wires of 320 nets were destroyed, and the router stopped again with DRT-1010 in its first iteration, on ``u_lane1/u_cal_ram/_0_`` and on reset nets near the west edge (``net4537``, ``net4543``, ``net4545``). The same nets in the routed database before the ECO have no diagonal segment (checked by decoding their wires).
 * e6: e5 with every wire that global routing's incremental end might leave destroyed after it: it left none (0 nets), and the router stopped with the same DRT-1010 errors (74 of them). The cause is not found.
 
-The ECO is therefore not a stage of the flow yet (runs/r4_release.rst, Diagnosis).
+The ECO was therefore not a stage of the flow after run r4 (runs/r4_release.rst, Diagnosis).
+
+Trials e7 to e9 (after run r4) also start from run r4's ``5_3_fillcell.odb``, six threads, with the parasitics extracted by ``flow/sky130/eco_extract.tcl`` in a session of its own that never writes the database:
+
+* e7: the same repairs as e5, with the ECO session reading the extracted files instead of extracting itself. The router had no DRT-1010 error and finished with no violations in 6 min 42 s: this points to the extraction in the ECO's own session as the cause of the non-orthogonal wires of e1, e2, e5 and e6 on nets that the ECO had not touched; how the extractor changes the wires was not examined. The legality check after the router then failed again on ``u_lane1/u_bank1_ram/u_macro_52``.
+* A placement-only session (e8's first part) listed that cell: it is a conb_1 tie cell that neither the ECO nor the legalizer had moved, with the antenna diode ``ANTENNA_5416`` set against its right side by the flow's antenna repair, which runs without the tie cells' padding. The check of trial e4 failed on the routed database as it came from the flow, not on a new buffer as the r4 record says. The ECO's check now runs without that padding, as the flow's checks after routing do, and the ECO checks the padding of tie cells that it adds or moves.
+* e8: the legality check passed, and the router finished with no violations after six iterations (869 violations in the first, 15 in the fifth) in 13 min 49 s. ``eco_extract.tcl`` on the result read 105 slew and capacitance violators against 992 before, but the worst slew rose from 2.82 to 8.47 ns and setup fell from +0.65 to +0.29 ns at ss: with the extracted parasitics loaded, the nets that ``repair_design`` creates have none (EST-0027), so it put clkbuf_1 cells (``wire7061`` to ``wire7073``) on long wires. The repairs now run on placement estimates with a 30% margin, and timing repair only on request (``TCC_ECO_TIMING=1``).
+* e9: e8 with the repairs on placement estimates and a 30% margin: ``repair_design`` found 104 slew and 20 capacitance violations, resized 69 cells and added 55 buffers; the router finished with no violations after ten iterations, then the ECO's antenna rounds found 34 nets over the ratio, 8 after the first round and none after the second (49 minutes in all on six threads). ``eco_extract.tcl`` on the result: setup +0.66 ns and hold +0.13 ns at ss, but 383 slew and capacitance violator lines against 992, and the worst, ``u_reset_control/_20_/B`` at 2.88 ns, untouched. A session on placement estimates showed why: the net ``u_reset_control/_01_`` (driver ``u_reset_control/_14_``, inv_2, 0.357 pF) is a constant 1 under the SDC's ``set_case_analysis 0`` on ``test_mode``, no timing path passes it, and the resizer passes over constant nets. With ``test_mode`` free in that session, ``repair_design`` sized the inverter to inv_8 and buffered the net, and no slew or capacitance violation was left on placement estimates. The same holds at every repair of the flow, placement and global routing included, which is why run r4's repair left the reset distribution as it was. The ECO now repairs with ``test_mode`` free.

@@ -1,8 +1,9 @@
 # Timing and electrical ECO on the routed database
-# Reads the filled database of detailed routing, extracts each corner's
-# parasitics from the routed wires, repairs slew and capacitance, setup and
-# hold at both corners, legalizes only the new and resized cells, reroutes the
-# nets whose pins changed or moved, fills again and writes 5_route.odb, which
+# Reads the filled database of detailed routing and each corner's parasitics
+# that eco_extract.tcl wrote from it, repairs slew and capacitance (setup
+# and hold with TCC_ECO_TIMING=1), legalizes only the new and resized cells,
+# reroutes the nets whose pins changed or moved, repairs antennas as the
+# flow's detailed routing does, fills again and writes 5_route.odb, which
 # finishing reads. The stage always starts from 5_3_fillcell.odb, so it can be
 # run again without its own output as input.
 utl::set_metrics_stage "eco__{}"
@@ -14,24 +15,14 @@ read_sdc $::env(TCC_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
-set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-set spef_dir $::env(RESULTS_DIR)/eco_spef
-file mkdir $spef_dir
 
-# Each corner's parasitics in its own extraction, read with -corner, so the
-# fast corner's hold is not judged on the slow corner's wires
-proc tcc_extract {} {
-    global rules spef_dir
-    define_process_corner -ext_model_index 0 X
-    foreach {corner model} {slow max fast min} {
-        extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.$model.calibre
-        write_spef $spef_dir/$corner.spef
-    }
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef_dir/$corner.spef
-    }
+# Each corner's parasitics, extracted from this database by eco_extract.tcl in
+# a session of its own and read with -corner, so the fast corner's hold is not
+# judged on the slow corner's wires. Extraction in this session (trials e1 to
+# e6) was followed by DRT-1010 on nets that the ECO had not touched.
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(TCC_ECO_SPEF_DIR)/$corner.spef
 }
-tcc_extract
 puts "eco: before"
 report_worst_slack -max
 report_worst_slack -min
@@ -62,12 +53,32 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
+# The figures above come from the extracted wires, but the repairs run on
+# placement estimates: with the extracted parasitics loaded, a net that
+# the repair creates has none (EST-0027), and in trial e8 repair_design then
+# put clkbuf_1 cells on long wires that came out at up to 8.5 ns of slew once
+# routed. Placement estimates follow each net's Steiner tree; the 30% margin
+# stands for the router's detours, as at global routing.
+estimate_parasitics -placement
+# The flow's SDC holds test_mode at 0, which makes the nets of the test-mode
+# reset bypass constant, and the resizer passes over constant nets: in trial
+# e9, u_reset_control/_14_ (inv_2, 2,024 um of wire, 2.54 ns on placement
+# estimates) stayed as it was. These nets switch in shift mode, which sign-off
+# judges, so the repair runs with test_mode free (a trial session then sized
+# the inverter to inv_8 and buffered its net).
 # TCC_ECO_DESIGN=0 leaves out the slew and capacitance repair (trials)
 if {![info exists ::env(TCC_ECO_DESIGN)] || $::env(TCC_ECO_DESIGN)} {
-    repair_design -slew_margin 10 -cap_margin 10
+    unset_case_analysis [get_ports test_mode]
+    repair_design -slew_margin 30 -cap_margin 30
+    set_case_analysis 0 [get_ports test_mode]
 }
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer"
-repair_timing -hold -hold_margin 0.05
+# Timing repair only with TCC_ECO_TIMING=1: setup and hold are met after
+# routing (run r4), and a repair on estimates would judge them on wires that
+# are not the routed ones.
+if {[info exists ::env(TCC_ECO_TIMING)] && $::env(TCC_ECO_TIMING)} {
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer"
+    repair_timing -hold -hold_margin 0.05
+}
 
 # Only new and resized cells move in legalization
 set locked {}
@@ -80,12 +91,106 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
+# New and resized cells; a tie cell that repair_design adds is unplaced
+set moving {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_place $name] ||
+        [lindex [dict get $before_place $name] 1] ne [[$inst getMaster] getName]} {
+        lappend moving $name
+    }
 }
+utl::info FLW 933 "eco.tcl: [llength $moving] new or resized cells to legalize"
+
+# Tie cells keep one free site on each side (padding.tcl), and the legalizer
+# keeps it for the cells it moves. The routed database can hold tie cells
+# without it: the flow's post-route antenna rounds run without padding, and in
+# run r4 one placed a diode against a tie cell (ANTENNA_5416 beside
+# u_lane1/u_bank1_ram/u_macro_52), which stopped trials e4 to e8 at the legality
+# check although neither cell had moved. So the legality check below runs
+# without the padding, as the flow's checks after routing do, and the padding of
+# tie cells that the ECO added or moved is checked here; such a cell without
+# it is moved to the nearest gap of its width and two sites.
+proc tcc_padding_broken {inst} {
+    set block [ord::get_db_block]
+    set site 460
+    set box [$inst getBBox]
+    foreach other [$block getInsts] {
+        if {$other eq $inst} continue
+        set obox [$other getBBox]
+        if {[$obox yMax] <= [$box yMin] || [$obox yMin] >= [$box yMax]} continue
+        if {[$obox xMax] > [$box xMin] - $site && [$obox xMin] < [$box xMax] + $site} {
+            return 1
+        }
+    }
+    return 0
+}
+proc tcc_move_to_gap {inst} {
+    set block [ord::get_db_block]
+    set site 460
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set x0 [$box xMin]; set y0 [$box yMin]
+    set rows {}
+    foreach row [$block getRows] {
+        set rbox [$row getBBox]
+        lappend rows [list [expr {abs([$rbox yMin] - $y0)}] $row]
+    }
+    set insts [$block getInsts]
+    foreach entry [lrange [lsort -integer -index 0 $rows] 0 40] {
+        set row [lindex $entry 1]
+        set rbox [$row getBBox]
+        set taken {}
+        foreach other $insts {
+            if {$other eq $inst} continue
+            set obox [$other getBBox]
+            if {[$obox yMax] <= [$rbox yMin] || [$obox yMin] >= [$rbox yMax]} continue
+            lappend taken [list [$obox xMin] [$obox xMax]]
+        }
+        lappend taken [list [$rbox xMax] [$rbox xMax]]
+        set free [$rbox xMin]
+        set best {}
+        foreach span [lsort -integer -index 0 $taken] {
+            lassign $span lo hi
+            # a gap from free to lo: the cell sits one site in from each end
+            set start [expr {$free + $site}]
+            set start [expr {[$rbox xMin] + (($start - [$rbox xMin] + $site - 1) / $site) * $site}]
+            if {$start + $width + $site <= $lo} {
+                set x [expr {min(max($x0, $start), $lo - $site - $width)}]
+                set x [expr {[$rbox xMin] + (($x - [$rbox xMin]) / $site) * $site}]
+                if {$x >= $start && ($best eq "" || abs($x - $x0) < abs([lindex $best 0] - $x0))} {
+                    set best [list $x]
+                }
+            }
+            set free [expr {max($free, $hi)}]
+        }
+        if {$best ne ""} {
+            $inst setOrient [$row getOrient]
+            $inst setLocation [lindex $best 0] [$rbox yMin]
+            utl::info FLW 935 "eco.tcl: [$inst getName] moved from [expr {$x0/1000.0}] [expr {$y0/1000.0}] to [expr {[lindex $best 0]/1000.0}] [expr {[$rbox yMin]/1000.0}] for its padding"
+            return 1
+        }
+    }
+    return 0
+}
+
+detailed_placement
+foreach name $moving {
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} continue
+    if {[tcc_padding_broken $inst] && ![tcc_move_to_gap $inst]} {
+        utl::error FLW 936 "eco.tcl: no gap found for tie cell $name"
+    }
+}
+foreach inst $locked {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 # TCC_ECO_PLACEMENT_CHECK=0 reports a failed legality check and goes on
-# (trials only: trial e4 stopped here on one padding check)
+# (trials only)
 if {[catch {check_placement -verbose} message]} {
     if {![info exists ::env(TCC_ECO_PLACEMENT_CHECK)] || $::env(TCC_ECO_PLACEMENT_CHECK)} {
         error $message
@@ -150,15 +255,22 @@ if {[info exists ::env(OR_SEED)]} {
 }
 detailed_route {*}$route_args
 
+# Antenna rounds as after the flow's detailed routing: the rerouted nets can
+# break the ratio again. New diodes come with their own detailed route.
+set rounds 0
+while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas.log
+if {![design_is_routed]} {
+    error "eco.tcl: the design has unrouted nets"
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-tcc_extract
-puts "eco: after"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -violators -format end
-
+# The after-figures come from eco_extract.tcl on the written database.
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
