@@ -232,6 +232,58 @@ proc tcc_destroy_changed {} {
 set touched [tcc_destroy_changed]
 utl::info FLW 930 "eco.tcl: wires of $touched nets destroyed for rerouting"
 
+# The wires of every signal net of a cell within two sites of a new or
+# resized cell in its row are routed again as well. In the ECO of run r5 the
+# router stopped with DRT-1231 (no access point) on the reset pin of
+# u_lane0/u_region_unit/u_peak_slots/boundary_energy[5], a net that the ECO
+# had not changed.
+proc tcc_neighbour_nets {names} {
+    set block [ord::get_db_block]
+    set reach [expr {2 * 460}]
+    set rows [dict create]
+    foreach other [$block getInsts] {
+        dict lappend rows [[$other getBBox] yMin] $other
+    }
+    set nets {}
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set box [$inst getBBox]
+        if {![dict exists $rows [$box yMin]]} continue
+        foreach other [dict get $rows [$box yMin]] {
+            set obox [$other getBBox]
+            if {[$obox xMax] < [$box xMin] - $reach || [$obox xMin] > [$box xMax] + $reach} continue
+            foreach iterm [$other getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                    lappend nets $net
+                }
+            }
+        }
+    }
+    return [lsort -unique $nets]
+}
+proc tcc_destroy_instance_wires {inst} {
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr count
+        }
+    }
+    return $count
+}
+set neighbours 0
+foreach net [tcc_neighbour_nets $moving] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr neighbours
+    }
+}
+utl::info FLW 937 "eco.tcl: wires of $neighbours nets of neighbouring cells destroyed"
+
+
 set wires_before [dict create]
 foreach net [$block getNets] {
     dict set wires_before [$net getName] [$net getWire]
@@ -253,14 +305,43 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end
 if {[info exists ::env(OR_SEED)]} {
     lappend route_args -or_seed $::env(OR_SEED)
 }
-detailed_route {*}$route_args
+
+# Should the router still stop on a pin without an access point (DRT-1231),
+# the wires of that pin's cell are destroyed and it runs again, five times
+# at most.
+proc tcc_detailed_route {route_args} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {$attempt <= 5} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$route_args} message]
+        set output [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+        if {$pins eq ""} {
+            error $message
+        }
+        set count 0
+        foreach {line pin} $pins {
+            set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+            if {$inst eq "NULL"} {
+                error "eco.tcl: no cell for pin $pin after DRT-1231"
+            }
+            incr count [tcc_destroy_instance_wires $inst]
+        }
+        utl::warn FLW 938 "eco.tcl: routing attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access point; wires of $count nets destroyed, routing again"
+    }
+    error "eco.tcl: detailed routing stopped five times on DRT-1231"
+}
+tcc_detailed_route $route_args
 
 # Antenna rounds as after the flow's detailed routing: the rerouted nets can
 # break the ratio again. New diodes come with their own detailed route.
 set rounds 0
 while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
     repair_antennas
-    detailed_route {*}$route_args
+    tcc_detailed_route $route_args
     incr rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas.log
