@@ -180,6 +180,9 @@ global-route: $(STAMPS)/global_route.done
 # are extracted in sessions of their own (eco_extract.tcl), before the ECO from
 # 5_3_fillcell.odb and after it from the 5_route.odb that it writes, whose
 # figures the last log reports. The stage always starts from 5_3_fillcell.odb.
+# When the router stops on pins without access point (DRT-1231), eco.tcl lists
+# their cells and the stage runs again with their wires destroyed, three runs
+# at most; the logs are 5_5_eco_1.log to 5_5_eco_3.log.
 eco: $(STAMPS)/eco.done
 
 $(STAMPS)/eco.hash: FORCE
@@ -190,8 +193,13 @@ $(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.hash
 	$(ORFS) run RUN_SCRIPT=$(HOOKS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 		TCC_ECO_INPUT=5_3_fillcell.odb TCC_ECO_SPEF_DIR=$(RESULTS)/eco_spef > /dev/null
 	test -s $(RESULTS)/eco_spef/slow.spef && test -s $(RESULTS)/eco_spef/fast.spef
-	$(ORFS) run RUN_SCRIPT=$(HOOKS)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
-		TCC_ECO_SPEF_DIR=$(RESULTS)/eco_spef > /dev/null
+	rm -f $(RESULTS)/eco_no_access.txt
+	for attempt in 1 2 3; do \
+		if $(ORFS) run RUN_SCRIPT=$(HOOKS)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_$$attempt \
+			TCC_ECO_SPEF_DIR=$(RESULTS)/eco_spef TCC_ECO_NO_ACCESS=$(RESULTS)/eco_no_access.txt > /dev/null; then break; fi; \
+		test -s $(RESULTS)/eco_no_access.txt || exit 1; \
+		echo "eco: attempt $$attempt stopped on pins without access point: $$(sort -u $(RESULTS)/eco_no_access.txt | tr '\n' ' ')"; \
+	done
 	test -s $(RESULTS)/5_route.odb
 	$(ORFS) run RUN_SCRIPT=$(HOOKS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_after \
 		TCC_ECO_INPUT=5_route.odb TCC_ECO_SPEF_DIR=$(RESULTS)/eco_after_spef TCC_ECO_REPORT=1 > /dev/null

@@ -282,6 +282,20 @@ foreach net [tcc_neighbour_nets $moving] {
     }
 }
 utl::info FLW 937 "eco.tcl: wires of $neighbours nets of neighbouring cells destroyed"
+if {[info exists ::env(TCC_ECO_NO_ACCESS)] && [file exists $::env(TCC_ECO_NO_ACCESS)]} {
+    set file [open $::env(TCC_ECO_NO_ACCESS)]
+    set listed [lsort -unique [split [string trim [read $file]] "\n"]]
+    close $file
+    set count 0
+    foreach name $listed {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "eco.tcl: $name, listed in $::env(TCC_ECO_NO_ACCESS), is not in the database"
+        }
+        incr count [tcc_destroy_instance_wires $inst]
+    }
+    utl::info FLW 939 "eco.tcl: wires of $count nets of [llength $listed] cells listed after DRT-1231 destroyed"
+}
 
 
 set wires_before [dict create]
@@ -306,33 +320,29 @@ if {[info exists ::env(OR_SEED)]} {
     lappend route_args -or_seed $::env(OR_SEED)
 }
 
-# Should the router still stop on a pin without an access point (DRT-1231),
-# the wires of that pin's cell are destroyed and it runs again, five times
-# at most.
+# Should the router stop on a pin without an access point (DRT-1231), the
+# pin's cell is added to TCC_ECO_NO_ACCESS and the stage fails; the Makefile
+# then runs it again, and the wires of the cells listed there are destroyed
+# with the others above. In the ECO of run r5 a second detailed_route in the
+# same session, after such a stop, ended with 500 shorts that did not fall in
+# 30 iterations.
 proc tcc_detailed_route {route_args} {
-    set block [ord::get_db_block]
-    for {set attempt 1} {$attempt <= 5} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route {*}$route_args} message]
-        set output [utl::teeStringEnd]
-        if {!$failed} {
-            return
-        }
-        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-        if {$pins eq ""} {
-            error $message
-        }
-        set count 0
-        foreach {line pin} $pins {
-            set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-            if {$inst eq "NULL"} {
-                error "eco.tcl: no cell for pin $pin after DRT-1231"
-            }
-            incr count [tcc_destroy_instance_wires $inst]
-        }
-        utl::warn FLW 938 "eco.tcl: routing attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access point; wires of $count nets destroyed, routing again"
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+        return
     }
-    error "eco.tcl: detailed routing stopped five times on DRT-1231"
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+    if {$pins eq "" || ![info exists ::env(TCC_ECO_NO_ACCESS)]} {
+        error $message
+    }
+    set file [open $::env(TCC_ECO_NO_ACCESS) a]
+    foreach {line pin} $pins {
+        puts $file [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    }
+    close $file
+    error "eco.tcl: detailed routing stopped on [expr {[llength $pins] / 2}] pins without access point (DRT-1231); their cells are listed in $::env(TCC_ECO_NO_ACCESS) for the next run"
 }
 tcc_detailed_route $route_args
 
