@@ -47,7 +47,7 @@ FLOORPLAN_INPUTS = $(CONFIG) $(SDC) $(addprefix $(HOOKS)/,macros.tcl tapcell.tcl
 PLACE_INPUTS = $(CONFIG) $(SDC) $(addprefix $(HOOKS)/,scan_stitch.tcl pins.tcl padding.tcl detail_place.tcl supplies.tcl)
 CTS_INPUTS = $(CONFIG) $(BACKEND) $(SDC) $(addprefix $(HOOKS)/,padding.tcl clock_detach.tcl clock_balance.tcl clock_attach.tcl clock_trunk.tcl post_cts.tcl supplies.tcl)
 ROUTE_INPUTS = $(CONFIG) $(BACKEND) $(SDC) $(addprefix $(HOOKS)/,global_route.tcl antennas.tcl padding.tcl supplies.tcl)
-ECO_INPUTS = $(CONFIG) $(BACKEND) $(DETAIL) $(SDC) $(addprefix $(HOOKS)/,eco.tcl eco_extract.tcl padding.tcl supplies.tcl)
+ECO_INPUTS = $(CONFIG) $(BACKEND) $(DETAIL) $(SDC) $(addprefix $(HOOKS)/,eco.tcl eco_extract.tcl eco_hold_pins.txt padding.tcl supplies.tcl)
 
 # A stage's hash file is rewritten only when the content of its inputs or the
 # settings change, so checkout dates never cause a rerun. Comment lines of

@@ -53,6 +53,97 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
+# Drivers whose nets break the slew or capacitance limit on the extracted
+# wires are first sized up one step in their family, with test_mode free. In
+# run r5 the repair on placement estimates (below) left the nets of two
+# placement buffers, place3778 and place3809, at 1.61 ns and 0.21 pF against
+# 1.5 ns and 0.199 pF: their estimates were within its margin.
+proc tcc_next_size {master_name} {
+    if {![regexp {^(.*_)([0-9]+)$} $master_name -> family size]} {
+        return ""
+    }
+    set best ""
+    set best_size 0
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set name [$master getName]
+            if {[string first $family $name] != 0} continue
+            set rest [string range $name [string length $family] end]
+            if {![string is digit -strict $rest]} continue
+            if {$rest > $size && ($best eq "" || $rest < $best_size)} {
+                set best $name
+                set best_size $rest
+            }
+        }
+    }
+    return $best
+}
+proc tcc_extracted_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators -format end
+    set text [sta::redirect_string_end]
+    set drivers {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                lappend drivers [$other getInst]
+            }
+        }
+    }
+    return [lsort -unique $drivers]
+}
+if {![info exists ::env(TCC_ECO_DESIGN)] || $::env(TCC_ECO_DESIGN)} {
+    unset_case_analysis [get_ports test_mode]
+    set sized 0
+    foreach inst [tcc_extracted_violators] {
+        set master [[$inst getMaster] getName]
+        set bigger [tcc_next_size $master]
+        if {$bigger eq ""} {
+            utl::warn FLW 940 "eco.tcl: [$inst getName] ($master) has no larger size"
+            continue
+        }
+        replace_cell [$inst getName] $bigger
+        utl::info FLW 941 "eco.tcl: [$inst getName] sized from $master to $bigger"
+        incr sized
+    }
+    utl::info FLW 942 "eco.tcl: $sized drivers sized up on the extracted wires"
+    set_case_analysis 0 [get_ports test_mode]
+}
+
+# Delay cells in front of the hold pins listed in eco_hold_pins.txt
+set file [open $::env(TCC_HOOKS)/eco_hold_pins.txt]
+set hold_pins {}
+foreach line [split [read $file] "\n"] {
+    set line [string trim $line]
+    if {$line ne "" && [string index $line 0] ne "#"} {
+        lappend hold_pins $line
+    }
+}
+close $file
+set index 0
+foreach name $hold_pins {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        error "eco.tcl: hold pin $name is not in the design"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set location [[$iterm getInst] getLocation]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -net [get_nets -of_objects $pin] \
+        -load_pins $pin -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]] \
+        -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+    utl::info FLW 943 "eco.tcl: delay cell eco_hold_$index in front of $name"
+    incr index
+}
+
 # The figures above come from the extracted wires, but the repairs run on
 # placement estimates: with the extracted parasitics loaded, a net that
 # the repair creates has none (EST-0027), and in trial e8 repair_design then
