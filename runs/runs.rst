@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run of the sky130 flow that decided something. Timing is the flow's own figure at ss_100C_1v60 (setup) and both corners (hold), before extraction, except in rows that name sign-off. Area is the standard-cell area with taps and buffers. Records of each run are beside this table.
+One row per run of the sky130 flow that decided something. Timing is the flow's own figure at ss_100C_1v60 (setup) and both corners (hold), before extraction, except in rows that name sign-off. Area is the standard-cell area with taps and buffers. Records of each run are beside this table. ``runs/signoff.csv`` is generated: ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``) writes it, and the committed copy holds the figures of run r5.
 
 .. list-table::
    :header-rows: 1
@@ -106,3 +106,23 @@ One row per run of the sky130 flow that decided something. Timing is the flow's 
      - 0 router, 0 DRC
      - 716,415
      - r4_release.rst
+   * - c16, e5 to e9
+     - 40cf6d9
+     - clock-tree trial c16 on run r4's placement; ECO trials e5 to e9 on run r4's routed database
+     - see the record
+     - see the record
+     - see the record
+     - not run
+     - e7 to e9: 0 router violations after the ECO
+     - not read
+     - r4_tree_trials.rst
+   * - r5
+     - 40cf6d9
+     - GDS and sign-off from a clean checkout, routing at 7a75081, ECO and sign-off at b9acd64
+     - +0.570 (sign-off, func, ss)
+     - 0
+     - +0.107 (func, ff); -0.161 (shift, tt, 1 endpoint)
+     - 0 at global route
+     - 0 router, 0 DRC, 0 antenna
+     - 716,606
+     - r5_release.rst
