@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run of the sky130 flow that decided something. Timing is the flow's own figure at ss_100C_1v60 (setup) and both corners (hold), before extraction, except in rows that name sign-off. Area is the standard-cell area with taps and buffers. Records of each run are beside this table. ``runs/signoff.csv`` is generated: ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``) writes it, and the committed copy holds the figures of run r5.
+One row per run of the sky130 flow that decided something. Timing is the flow's own figure at ss_100C_1v60 (setup) and both corners (hold), before extraction, except in rows that name sign-off. Area is the standard-cell area with taps and buffers. Records of each run are beside this table. ``runs/signoff.csv`` is generated: ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``) writes it, and the committed copy holds the figures of run r6.
 
 .. list-table::
    :header-rows: 1
@@ -126,3 +126,13 @@ One row per run of the sky130 flow that decided something. Timing is the flow's 
      - 0 router, 0 DRC, 0 antenna
      - 716,606
      - r5_release.rst
+   * - r6
+     - 40cf6d9
+     - ECO, GDS and sign-off at 091a948 on run r5's routed database; sign-off again at 9bebea8 with the new pending list: SIGNOFF PASS
+     - +0.570 (sign-off, func, ss)
+     - 0
+     - +0.107 (ff, func and shift)
+     - 0 at global route (run r5)
+     - 0 router, 0 DRC, 0 antenna
+     - 716,625
+     - r6_eco.rst

@@ -4,16 +4,16 @@ tcc,bench_idle_end_ns,186769
 tcc,bench_idle_start_ns,174295
 tcc,bench_load_end_ns,169304
 tcc,bench_load_start_ns,140562
-tcc,cell_area_um2,716606
+tcc,cell_area_um2,716625
 tcc,core_area_um2,2.60877e+06
 tcc,die_area_um2,2.67894e+06
 tcc,excepted_endpoints,9588
 tcc,exceptions,16
-tcc,hold_slack_ns,-0.161175
+tcc,hold_slack_ns,0.106659
 tcc,max_delays_ns,82.475
 tcc,period_ns,12.475
-tcc,power_mw,152.469
-tcc,setup_slack_ns,0.569802
+tcc,power_mw,152.47
+tcc,setup_slack_ns,0.570012
 tcc,synth_cells,59372
 tcc,timed_endpoints,76608
-tcc,wire_length_um,2.8576e+06
+tcc,wire_length_um,2.85744e+06
