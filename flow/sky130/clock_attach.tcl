@@ -65,6 +65,18 @@ proc tcc_clock_iterm {inst} {
     return NULL
 }
 
+proc tcc_driver_iterm {net} {
+    if {$net eq "NULL"} {
+        return NULL
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
 # A buffer beside the load pin, fed from the source net. When the pin is
 # already hung, only the buffer's input moves, so the script can run again
 # after the tree has been balanced.
@@ -185,6 +197,64 @@ foreach record $::tcc_detached {
     incr hung
 }
 
+# A chain of clkbuf_16 from beside a source net's driver towards a load:
+# the first buffer beside the driver, one more on the line every 450 um.
+# Returns the chain's last net.
+proc tcc_chain {block master name source x0 y0 x1 y1 stages} {
+    set previous $source
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set fraction [expr {double($stage) / $stages}]
+        set buffer_name [expr {$stage == 0 ? $name : "${name}_$stage"}]
+        set buffer [odb::dbInst_create $block $master $buffer_name]
+        $buffer setLocation [expr {int($x0 + $fraction * ($x1 - $x0))}] [expr {int($y0 + $fraction * ($y1 - $y0))}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $previous
+        set previous [odb::dbNet_create $block ${buffer_name}_clk]
+        $previous setSigType CLOCK
+        [$buffer findITerm X] connect $previous
+    }
+    return $previous
+}
+
+# Free-branch nets and their drivers' late arrivals: the port's net and
+# every net that a free-branch clock buffer of the tree drives
+proc tcc_free_nets {block} {
+    set candidates {}
+    foreach inst [$block getInsts] {
+        if {![regexp {__clkbuf_} [[$inst getMaster] getName]]} continue
+        if {[string match clkhang_* [$inst getName]] || [string match clkbalance_* [$inst getName]]} continue
+        set output [$inst findITerm X]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        if {[tcc_branch [$output getNet]] ne "free"} continue
+        lappend candidates [list [$output getNet] $inst [tcc_late_arrival $output]]
+    }
+    return $candidates
+}
+
+# The candidate whose arrival, with one 450 um stage per piece of the way
+# to (x1, y1) and the delay below the load, comes nearest the target. With
+# early_only, an estimate after the target is taken only if none comes
+# before it, since the balancer can delay a branch but never speed it up.
+proc tcc_nearest_arrival {candidates x1 y1 below target dbu stage_ns {early_only 0}} {
+    set best NULL
+    set best_error 1e30
+    foreach candidate $candidates {
+        lassign $candidate net driver arrival
+        if {$arrival < 0} continue
+        lassign [$driver getLocation] x y
+        set length [expr {(abs($x - $x1) + abs($y - $y1)) / double($dbu)}]
+        set stages [expr {int(ceil($length / 450.0))}]
+        set estimate [expr {$arrival + $stages * $stage_ns + $below}]
+        set miss [expr {abs($estimate - $target)}]
+        set rank [expr {$early_only && $estimate > $target ? $miss + 1.0 : $miss}]
+        if {$rank < $best_error} {
+            set best_error $rank
+            set best [list $net $driver $arrival $stages $length $miss]
+        }
+    }
+    return $best
+}
+
 # The mux input, used in test mode only, clocks the fabric registers through
 # the mux, the fabric gate and the fabric tree. Hung on a leaf of the free
 # branch (run r4), those registers came 3.2 ns after the core registers' mean
@@ -244,60 +314,67 @@ foreach record $::tcc_detached {
     }
     set below [expr {$fabric_mean - $mux_output}]
 
-    # candidates: the port's net and every net that a free-branch clock buffer drives
-    set box [$iterm getBBox]
     set mux_x [[$mux getBBox] xMin]
     set mux_y [[$mux getBBox] yMin]
-    set candidates {}
-    set port [$block findBTerm core_clk]
-    foreach inst [$block getInsts] {
-        if {![regexp {__clkbuf_} [[$inst getMaster] getName]]} continue
-        if {[string match clkhang_* [$inst getName]] || [string match clkbalance_* [$inst getName]]} continue
-        set output [$inst findITerm X]
-        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-        if {[tcc_branch [$output getNet]] ne "free"} continue
-        lappend candidates [list [$output getNet] $inst [tcc_late_arrival $output]]
-    }
-    set best NULL
-    set best_error 1e30
-    foreach candidate $candidates {
-        lassign $candidate net driver arrival
-        if {$arrival < 0} continue
-        lassign [$driver getLocation] x y
-        set length [expr {(abs($x - $mux_x) + abs($y - $mux_y)) / double($dbu)}]
-        set stages [expr {int(ceil($length / 450.0))}]
-        set estimate [expr {$arrival + $stages * $stage_ns + $mux_ns + $below}]
-        set miss [expr {abs($estimate - $mean)}]
-        if {$miss < $best_error} {
-            set best_error $miss
-            set best $candidate
-        }
-    }
+    set best [tcc_nearest_arrival [tcc_free_nets $block] $mux_x $mux_y [expr {$mux_ns + $below}] $mean $dbu $stage_ns]
     if {$best eq "NULL"} {
         error "clock_attach.tcl: no free-branch net for the mux input"
     }
-    lassign $best source driver arrival
+    lassign $best source driver arrival stages length best_error
     lassign [$driver getLocation] x0 y0
-    set length [expr {(abs($x0 - $mux_x) + abs($y0 - $mux_y)) / double($dbu)}]
-    set stages [expr {int(ceil($length / 450.0))}]
 
-    # the chain: the hang buffer beside the driver, repeaters on the line
     $iterm disconnect
-    set previous $source
-    for {set stage 0} {$stage < $stages} {incr stage} {
-        set fraction [expr {double($stage) / $stages}]
-        set name [expr {$stage == 0 ? "clkhang_hclk_mux" : "clkhang_hclk_mux_$stage"}]
-        set buffer [odb::dbInst_create $block $mux_buffer $name]
-        $buffer setLocation [expr {int($x0 + $fraction * ($mux_x - $x0))}] [expr {int($y0 + $fraction * ($mux_y - $y0))}]
-        $buffer setPlacementStatus PLACED
-        [$buffer findITerm A] connect $previous
-        set previous [odb::dbNet_create $block ${name}_clk]
-        $previous setSigType CLOCK
-        [$buffer findITerm X] connect $previous
-    }
-    $iterm connect $previous
+    $iterm connect [tcc_chain $block $mux_buffer clkhang_hclk_mux $source $x0 $y0 $mux_x $mux_y $stages]
     utl::info FLW 918 [format "clock_attach.tcl: mux input on %s (%.3f ns), %d stages over %.0f um, fabric tree %.3f ns, core mean %.3f ns, estimate off by %.3f ns" \
         [$source getName] [expr {$arrival * 1e9}] $stages $length [expr {$below * 1e9}] [expr {$mean * 1e9}] [expr {$best_error * 1e9}]]
     incr hung
+}
+
+# Free-branch registers far from their leaf
+# The tree builder gave the one free-branch register of the east bay
+# (u_bridge/u_request_sync/first_stage_q) a leaf net at the west end of the
+# free branch: 1,650 um of wire that a clkbuf_4 of the balancer drove, 518 fF
+# on the leaf, and the latest sink of run r6 at ss (5.247 ns). A register
+# more than 450 um from the driver of its clock hangs on a chain from the
+# free-branch net whose arrival comes nearest before the core registers'
+# mean. Ranked like the mux input, it came 0.43 ns after the mean and set
+# the balancer's target (trial t3).
+set core_registers {}
+foreach {branch registers} $branch_registers {
+    if {$branch in {free u_lane0_gate u_lane1_gate u_shared_gate}} {
+        lappend core_registers {*}$registers
+    }
+}
+set far_registers {}
+if {[dict exists $branch_registers free]} {
+    foreach register [dict get $branch_registers free] {
+        set clock [tcc_clock_iterm $register]
+        set driver [tcc_driver_iterm [$clock getNet]]
+        if {$driver eq "NULL" || [string match clkhang_* [[$driver getInst] getName]]} continue
+        lassign [$driver getAvgXY] found x0 y0
+        lassign [$clock getAvgXY] found x1 y1
+        if {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu) > 450} {
+            lappend far_registers $register
+        }
+    }
+}
+if {[llength $far_registers]} {
+    set mean [tcc_mean_arrival $core_registers]
+    set candidates [tcc_free_nets $block]
+}
+foreach register $far_registers {
+    set clock [tcc_clock_iterm $register]
+    lassign [$clock getAvgXY] found x1 y1
+    set best [tcc_nearest_arrival $candidates $x1 $y1 0 $mean $dbu 0.3e-9 1]
+    if {$best eq "NULL"} {
+        error "clock_attach.tcl: no free-branch net for [$register getName]"
+    }
+    lassign $best source driver arrival stages length miss
+    lassign [$driver getLocation] x0 y0
+    set name "clkhang_[string map {/ _ \$ _ \[ _ \] _} [$register getName]]"
+    $clock disconnect
+    $clock connect [tcc_chain $block $mux_buffer $name $source $x0 $y0 $x1 $y1 $stages]
+    utl::info FLW 919 [format "clock_attach.tcl: %s on %s (%.3f ns), %d stages over %.0f um, core mean %.3f ns, estimate off by %.3f ns" \
+        [$register getName] [$source getName] [expr {$arrival * 1e9}] $stages $length [expr {$mean * 1e9}] [expr {$miss * 1e9}]]
 }
 utl::info FLW 911 "clock_attach.tcl: $hung clock pins hung on the tree"

@@ -39,7 +39,14 @@ proc tcc_driver {net} {
     return NULL
 }
 
+# The repeater beside the clock pin is left out: every branch, gated or
+# not, lies below it, but the walk up from the leaves stops at the gates,
+# so only the free branch counted there, and each pass delayed the whole
+# tree by one step (trial t1).
 proc tcc_is_tree_buffer {inst} {
+    if {[string match clkport_* [$inst getName]]} {
+        return 0
+    }
     return [regexp {__clkbuf_|__clkdlybuf} [[$inst getMaster] getName]]
 }
 

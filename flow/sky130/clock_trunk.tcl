@@ -54,3 +54,17 @@ foreach gate {u_lane0_gate u_lane1_gate u_shared_gate} {
     utl::info FLW 916 "clock_trunk.tcl: [$net getName] [format %.0f $length] um, [expr {$pieces - 1}] repeaters"
 }
 utl::info FLW 917 "clock_trunk.tcl: $inserted repeaters on the gates' wires"
+
+# Repeater beside the clock pin
+# Without it the port's driving cell (a clkbuf_8 in the SDC) drives the
+# 1,037 um of wire from the west-edge pin to the root buffer at the centre:
+# 0.45 ns, and a 0.58 ns slew at the root buffer's input at ss (run r6).
+set port [$block findBTerm core_clk]
+set port_net [$port getNet]
+set pin_box [$port getBBox]
+set core [$block getCoreArea]
+set pin_x [expr {max([$pin_box xMin], [$core xMin]) / double($dbu) + 5}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+insert_buffer -buffer_cell $repeater -net [$port_net getName] -location [list $pin_x $pin_y] \
+    -buffer_name clkport_core_clk -net_name clkport_core_clk
+utl::info FLW 920 [format "clock_trunk.tcl: repeater beside the core_clk pin at (%.1f, %.1f)" $pin_x $pin_y]
