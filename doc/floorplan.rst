@@ -142,11 +142,11 @@ The die's centre is at (998.89, 670.48).
 
 The tree is built in three steps. Before TritonCTS runs, ``flow/sky130/clock_detach.tcl`` takes the twelve SRAM clock pins and the ``core_clk`` input of ``u_hclk_mux`` off their nets. The tree builder would otherwise give the macros a tree of their own, with nothing to order them against their capture registers, and balance the test-mode mux input in the south-east corner with the root gates, which pulled the root buffer 450 um away from the gates. TritonCTS then builds an H-tree below each gate and one for the free branch, without dummy loads and without non-default rules (global routing had to drop those rules to relieve congestion).
 
-After the tree, ``flow/sky130/clock_attach.tcl`` hangs each SRAM clock pin behind its own sky130_fd_sc_hd__clkbuf_4 beside the pin. The buffer is fed from the leaf net that reaches the macro's capture registers last: the ``read_data_q`` registers for ``clk1``, the ``port0_read_data_q`` registers for the calibration RAMs' ``clk0``, and the nearest register of the same branch for the banks' ``clk0``, which have no read-back. The macro's edge thus follows every capture register's by one buffer, which is what keeps the read data until the registers have sampled it (Memories, in the specification). The mux input, which clocks the fabric registers in test mode through the mux, the fabric gate and the fabric tree, hangs on the free-branch net from which their estimated arrival comes nearest the core registers' mean: the net's arrival, a chain of sky130_fd_sc_hd__clkbuf_16 from beside the net's driver to the mux with one every 450 um (0.3 ns each at ss), the mux (0.45 ns) and the fabric tree's latency below the mux, measured on ``hclk``. Until commit 30f9738 it hung on the nearest leaf of the free branch, and in run r4 the fabric registers came 3.2 ns after the core mean in shift mode. ``flow/sky130/clock_trunk.tcl`` then cuts each gate's wire to its tree's first buffer into pieces of 450 um at most, with a sky130_fd_sc_hd__clkbuf_16 at each cut: in run r3 the shared gate drove 815 um alone, the routed wire took 3,436 um, mostly on met1 and met2, and the shared branch came 3 ns late at ss. Once the flow has repaired timing, ``flow/sky130/clock_balance.tcl`` delays early branches. It puts one buffer ahead of the highest clock buffer whose whole branch is more than 0.3 ns earlier than the latest register, or moves early registers off a buffer that also drives later branches to a buffer of their own, placed at their centre and sized to their number, and repeats until no branch is a step early. The SRAM pins are left out of its target, since each hangs one buffer after its capture registers on purpose, and are hung again afterwards, because balancing may have delayed a capture register's branch.
+After the tree, ``flow/sky130/clock_attach.tcl`` hangs each SRAM clock pin behind its own sky130_fd_sc_hd__clkbuf_4 beside the pin. The buffer is fed from the leaf net that reaches the macro's capture registers last: the ``read_data_q`` registers for ``clk1``, the ``port0_read_data_q`` registers for the calibration RAMs' ``clk0``, and the nearest register of the same branch for the banks' ``clk0``, which have no read-back. The macro's edge thus follows every capture register's by one buffer, which is what keeps the read data until the registers have sampled it (Memories, in the specification). The mux input, which clocks the fabric registers in test mode through the mux, the fabric gate and the fabric tree, hangs on the free-branch net from which their estimated arrival comes nearest the core registers' mean: the net's arrival, a chain of sky130_fd_sc_hd__clkbuf_16 from beside the net's driver to the mux with one every 450 um (0.3 ns each at ss), the mux (0.45 ns) and the fabric tree's latency below the mux, measured on ``hclk``. Until commit 30f9738 it hung on the nearest leaf of the free branch, and in run r4 the fabric registers came 3.2 ns after the core mean in shift mode. A free-branch register more than 450 um from the buffer that drives its clock gets the same kind of chain, from the free-branch net whose estimate comes nearest before the core mean, since the balancer can only add delay. This is the bridge's synchronizer ``u_bridge/u_request_sync/first_stage_q``, the one free-branch register in the east bay: the tree builder gave it a leaf at the west end of the free branch, and in run r6 its clock came last, 1,650 um from that leaf. ``flow/sky130/clock_trunk.tcl`` then cuts each gate's wire to its tree's first buffer into pieces of 450 um at most, with a sky130_fd_sc_hd__clkbuf_16 at each cut: in run r3 the shared gate drove 815 um alone, the routed wire took 3,436 um, mostly on met1 and met2, and the shared branch came 3 ns late at ss. It also puts a sky130_fd_sc_hd__clkbuf_16 beside the ``core_clk`` pin, so that the port's driving cell no longer drives the 1,037 um root wire. Once the flow has repaired timing, ``flow/sky130/clock_balance.tcl`` delays early branches. It puts one buffer ahead of the highest clock buffer whose whole branch is more than 0.3 ns earlier than the latest register, or moves early registers off a buffer that also drives later branches to a buffer of their own, placed at their centre and sized to their number, and repeats until no branch is a step early. The SRAM pins are left out of its target, since each hangs one buffer after its capture registers on purpose, and are hung again afterwards, because balancing may have delayed a capture register's branch. The pin repeater is left out of its walk: every branch lies below it, but the walk up from the leaves stops at the gates, so only the free branch would count there (trial t1 in runs/r6_tree_trials.rst delayed the whole tree by one step per pass).
 
 ``make clock-check`` measures the result at each corner in a session of its own (``scripts/clock_arrivals.tcl``, ``scripts/clock_tree_check.py``). It takes every flip-flop and macro clock pin on ``core_clk``: insertion delay is the latest arrival, skew the spread of the latest arrivals. For the capture order it compares the macro pin's earliest arrival with each capture register's latest one, both counted from the last stage that their clock paths share, and asks for the register's library hold time plus the 50 ps hold uncertainty. The self-test ``make clock-check-selftest`` must fail on a bad arrival file.
 
-On the placement of run r4, with placement parasitics (trial c15, the tree of commit ffb7160):
+On the placement of run r5, with placement parasitics (trial t4, the tree of commit 1e46366):
 
 .. list-table::
    :header-rows: 1
@@ -156,31 +156,15 @@ On the placement of run r4, with placement parasitics (trial c15, the tree of co
      - Skew (ns)
      - Capture order, worst margin (ns)
    * - ss, 1.60 V, 100 C
-     - 5.05 (target 3.5)
-     - 0.57 (target 0.6)
-     - +0.57
+     - 4.78 (target 3.5)
+     - 0.52 (target 0.6)
+     - +0.50
    * - ff, 1.95 V, -40 C
-     - 1.94
-     - 0.23
-     - +0.12
+     - 1.86
+     - 0.22
+     - +0.10
 
-On the p4 placement, with placement parasitics (run r3):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - Insertion delay (ns)
-     - Skew (ns)
-     - Capture order, worst margin (ns)
-   * - ss, 1.60 V, 100 C
-     - 5.00 (target 3.5)
-     - 0.64 (target 0.6)
-     - +0.46
-   * - ff, 1.95 V, -40 C
-     - 1.93
-     - 0.26
-     - +0.08
+Extracted parasitics give higher figures: run r5's tree read 4.99 and 0.62 ns at ss with placement parasitics and 5.25 and 0.93 ns with sign-off's SPEF (run r6).
 
 The insertion delay misses its target by 1.5 ns at the slow corner. A trace of one lane register shows where it goes: 0.48 ns from the port's clkbuf_8 driver across 1,000 um to the root buffer, 1.1 ns through two root buffers to the gate's clock pin, 0.79 ns in the gate, which drives 300 um to its tree's first buffer, and five buffer levels below it at 0.38 to 0.73 ns each. At the slow corner a sky130_fd_sc_hd__clkbuf_16 takes 0.23 ns with a light load and a sharp input, and 0.38 to 0.47 ns at the loads and slews of this tree. Reaching 3.5 ns needs fewer and lighter levels: a trunk with a repeater from the port, a first buffer beside each gate, and leaf clusters sized so that no level drives more than about 0.1 pF. The balancing adds about 0.3 ns on top, since it only ever delays.
 

@@ -136,3 +136,13 @@ One row per run of the sky130 flow that decided something. Timing is the flow's 
      - 0 router, 0 DRC, 0 antenna
      - 716,625
      - r6_eco.rst
+   * - t1 to t5
+     - 40cf6d9
+     - clock-tree trials to ``4_1_cts`` on run r5's placement (t4 is commit 1e46366)
+     - t4: +0.77
+     - not read
+     - t4: +0.15
+     - not run
+     - not run
+     - not read
+     - r6_tree_trials.rst
