@@ -146,3 +146,13 @@ One row per run of the sky130 flow that decided something. Timing is the flow's 
      - not run
      - not read
      - r6_tree_trials.rst
+   * - r7
+     - 40cf6d9
+     - ``make signoff`` in one start from a clean checkout at 8371b7f: SIGNOFF PASS; the own clock-tree check fails at ss
+     - +0.570 (sign-off, func, ss)
+     - 0
+     - +0.107 (ff, func and shift)
+     - 0 at global route
+     - 0 router, 0 DRC, 0 antenna
+     - 716,625
+     - r7_release.rst
