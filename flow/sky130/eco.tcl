@@ -95,17 +95,35 @@ proc tcc_extracted_violators {} {
         if {$net eq "NULL"} continue
         foreach other [$net getITerms] {
             if {[$other isOutputSignal]} {
-                lappend drivers [$other getInst]
+                dict set drivers "[[$other getInst] getName]/[[$other getMTerm] getName]" $other
             }
         }
     }
-    return [lsort -unique $drivers]
+    return [dict values $drivers]
 }
 if {![info exists ::env(TCC_ECO_DESIGN)] || $::env(TCC_ECO_DESIGN)} {
     unset_case_analysis [get_ports test_mode]
     set sized 0
-    foreach inst [tcc_extracted_violators] {
+    set buffered 0
+    set done {}
+    foreach driver [tcc_extracted_violators] {
+        set inst [$driver getInst]
         set master [[$inst getMaster] getName]
+        # An SRAM output cannot be sized, so a buffer beside the pin takes its
+        # loads: in run r8 u_lane1/u_cal_ram/u_macro/dout0[11] drove 55 fF
+        # of routed wire against the SDC's 27.56 fF for macro pins.
+        if {[[$inst getMaster] isBlock]} {
+            lassign [$driver getAvgXY] found x y
+            set pin_name "[$inst getName]/[[$driver getMTerm] getName]"
+            insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets -of_objects [get_pins $pin_name]] \
+                -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+                -buffer_name eco_macro_$buffered -net_name eco_macro_net_$buffered
+            utl::info FLW 944 "eco.tcl: buffer eco_macro_$buffered beside $pin_name"
+            incr buffered
+            continue
+        }
+        if {[lsearch -exact $done [$inst getName]] >= 0} continue
+        lappend done [$inst getName]
         set bigger [tcc_next_size $master]
         if {$bigger eq ""} {
             utl::warn FLW 940 "eco.tcl: [$inst getName] ($master) has no larger size"
@@ -115,7 +133,7 @@ if {![info exists ::env(TCC_ECO_DESIGN)] || $::env(TCC_ECO_DESIGN)} {
         utl::info FLW 941 "eco.tcl: [$inst getName] sized from $master to $bigger"
         incr sized
     }
-    utl::info FLW 942 "eco.tcl: $sized drivers sized up on the extracted wires"
+    utl::info FLW 942 "eco.tcl: $sized drivers sized up and $buffered macro pins buffered on the extracted wires"
     set_case_analysis 0 [get_ports test_mode]
 }
 
