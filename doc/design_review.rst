@@ -71,7 +71,7 @@ The plan was reviewed against the requirements before design work, by working co
      - SRAM read data can vanish before the capture register samples it. With the edge at the macro's read clock at 3.0 ns and at the capture register at 3.5 ns, the macro drops the data 0.5 ns early. Static timing checks hold against the previous edge and reports about 6 ns of slack.
      - serious
      - The clock tree delivers the edge to the capture registers before the macro's clock pin, by at least hold time plus variation at both corners, and a script of our own measures the difference on the routed database.
-     - ``make clock-check`` (``scripts/clock_tree_check.py``). The SRAM clock pins are hung on their capture registers' latest leaf after the tree (``flow/sky130/clock_attach.tcl``). Run r3 at the clock tree: met with +0.46 ns at ss and +0.08 ns at ff (placement parasitics); the stock tree (trial c1) had the macros on a tree of their own. Run r3 with extracted parasitics: +0.185 ns at ss, -0.026 ns at ff on ``u_lane1/u_bank1_ram``; run r4 with extracted parasitics: +0.584 ns at ss and +0.122 ns at ff, met; run r5: +0.460 ns at ss and +0.069 ns at ff, met
+     - ``make clock-check`` (``scripts/clock_tree_check.py``). The SRAM clock pins are hung on their capture registers' latest leaf after the tree (``flow/sky130/clock_attach.tcl``). Run r3 at the clock tree: met with +0.46 ns at ss and +0.08 ns at ff (placement parasitics); the stock tree (trial c1) had the macros on a tree of their own. Run r3 with extracted parasitics: +0.185 ns at ss, -0.026 ns at ff on ``u_lane1/u_bank1_ram``; run r4 with extracted parasitics: +0.584 ns at ss and +0.122 ns at ff, met; run r5: +0.460 ns at ss and +0.069 ns at ff, met; run r7 the same; run r8 (tree of commit 1e46366): +0.464 ns at ss and +0.071 ns at ff, met
    * - 13
      - A search stall just after a bank swap lost the last hits of the crossing: the search had read bin 0 before the last write, froze, and the next crossing's sums pushed the pending sum out of the three-deep bypass.
      - serious

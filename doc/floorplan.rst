@@ -164,9 +164,9 @@ On the placement of run r5, with placement parasitics (trial t4, the tree of com
      - 0.22
      - +0.10
 
-Extracted parasitics give higher figures: run r5's tree read 4.99 and 0.62 ns at ss with placement parasitics and 5.25 and 0.93 ns with sign-off's SPEF (run r6).
+Extracted parasitics give higher figures: run r5's tree read 4.99 and 0.62 ns at ss with placement parasitics and 5.25 and 0.93 ns with sign-off's SPEF (run r6), and this tree 5.02 and 0.79 ns with sign-off's SPEF (run r8), met at ff (1.83 and 0.30 ns). At ss the registers span 4.23 to 4.71 ns, and the SRAM clock pins, one clkbuf_4 behind their capture registers' leaf, set the latest arrival.
 
-The insertion delay misses its target by 1.5 ns at the slow corner. A trace of one lane register shows where it goes: 0.48 ns from the port's clkbuf_8 driver across 1,000 um to the root buffer, 1.1 ns through two root buffers to the gate's clock pin, 0.79 ns in the gate, which drives 300 um to its tree's first buffer, and five buffer levels below it at 0.38 to 0.73 ns each. At the slow corner a sky130_fd_sc_hd__clkbuf_16 takes 0.23 ns with a light load and a sharp input, and 0.38 to 0.47 ns at the loads and slews of this tree. Reaching 3.5 ns needs fewer and lighter levels: a trunk with a repeater from the port, a first buffer beside each gate, and leaf clusters sized so that no level drives more than about 0.1 pF. The balancing adds about 0.3 ns on top, since it only ever delays.
+The insertion delay misses its target by 1.5 ns at the slow corner. A trace of one lane register (run r4) shows where it goes: 0.48 ns from the port's clkbuf_8 driver across 1,000 um to the root buffer, 1.1 ns through two root buffers to the gate's clock pin, 0.79 ns in the gate, which drives 300 um to its tree's first buffer, and five buffer levels below it at 0.38 to 0.73 ns each. At the slow corner a sky130_fd_sc_hd__clkbuf_16 takes 0.23 ns with a light load and a sharp input, and 0.38 to 0.47 ns at the loads and slews of this tree. Reaching 3.5 ns needs fewer and lighter levels. The repeater at the port took only 0.07 ns off the root buffer's output, and repeaters at the far end of long leaf-level wires and larger leaf clusters did not shorten the latest path (trials t2 and t5 in runs/r6_tree_trials.rst). The balancing adds about 0.3 ns on top, since it only ever delays.
 
 Scan
 ----

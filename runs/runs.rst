@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run of the sky130 flow that decided something. Timing is the flow's own figure at ss_100C_1v60 (setup) and both corners (hold), before extraction, except in rows that name sign-off. Area is the standard-cell area with taps and buffers. Records of each run are beside this table. ``runs/signoff.csv`` is generated: ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``) writes it, and the committed copy holds the figures of run r6.
+One row per run of the sky130 flow that decided something. Timing is the flow's own figure at ss_100C_1v60 (setup) and both corners (hold), before extraction, except in rows that name sign-off. Area is the standard-cell area with taps and buffers. Records of each run are beside this table. ``runs/signoff.csv`` is generated: ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``) writes it, and the committed copy holds the figures of run r7 (the same as run r6's).
 
 .. list-table::
    :header-rows: 1
@@ -156,3 +156,13 @@ One row per run of the sky130 flow that decided something. Timing is the flow's 
      - 0 router, 0 DRC, 0 antenna
      - 716,625
      - r7_release.rst
+   * - r8
+     - 40cf6d9
+     - ``make signoff`` at 1e46366 from run r7's placement (tree of trial t4): SIGNOFF FAIL on one SRAM output's capacitance; clock check 5.023 / 0.793 ns at ss
+     - +0.626 (sign-off, func, ss)
+     - 0
+     - +0.120 (ff, func and shift)
+     - 0 at global route
+     - 0 router, 0 DRC, 0 antenna
+     - 716,483
+     - r8_tree.rst
