@@ -98,3 +98,26 @@ ECO again at ce5ce36
 --------------------
 
 ``make signoff`` was started again in the same clone at commit ce5ce36 (19:46), which reran the ECO and what follows. The ECO buffered three SRAM outputs on the extracted wires (``u_lane1/u_cal_ram/u_macro/dout0[11]``, ``dout0[14]`` and ``dout0[31]``) besides the five sizings and the delay cell. Its router stopped on the same two reset pins as before, and the third attempt routed to zero; OpenROAD's antenna check still named one net after the three antenna rounds.
+
+The second sign-off (``build/signoff/results.txt``, 20:46 to 21:08):
+
+.. code-block:: text
+
+   PASS ihp_early 44s
+   PASS ihp_port_check 9s
+   PASS scan_shift 112s
+   PASS reset_x_netlist 9s
+   PASS check_floorplan 112s
+   PASS views 75s
+   FAIL signoff_tcc 985s (see build/signoff/signoff_tcc.log)
+       SIGNOFF FAIL tcc (not signed off): 28 passed; failed: antenna; not applicable: frozen, rebuilt, levels, faults, record
+   FAIL clock_tree 64s (see build/signoff/clock_tree.log)
+
+``electrical`` passed (19 of 19). ``antenna`` failed on the net that OpenROAD's check had named after the ECO's rounds:
+
+.. code-block:: text
+
+   fail nets: 1 nets break an antenna rule: net5280 on met2 at u_lane1/u_histogram/_2747_/A2 (ratio 613.45, at most 400.00)
+
+The net drives ``u_lane1/u_bank1_ram/read_data[0]``'s scan input and ``u_lane1/u_histogram/_2747_``. The clock-tree check gave the same figures as the first sign-off (5.023 and 0.793 ns at ss). The antenna net stands in ``signoff/pending``; the ECO needs a repair for a net that its rounds leave.
+

@@ -158,11 +158,11 @@ One row per run of the sky130 flow that decided something. Timing is the flow's 
      - r7_release.rst
    * - r8
      - 40cf6d9
-     - ``make signoff`` at 1e46366 from run r7's placement (tree of trial t4): SIGNOFF FAIL on one SRAM output's capacitance; clock check 5.023 / 0.793 ns at ss
+     - ``make signoff`` at 1e46366 from run r7's placement (tree of trial t4): SIGNOFF FAIL on one SRAM output's capacitance; ECO and sign-off again at ce5ce36: SIGNOFF FAIL on one antenna net; clock check 5.023 / 0.793 ns at ss
      - +0.626 (sign-off, func, ss)
      - 0
      - +0.120 (ff, func and shift)
      - 0 at global route
-     - 0 router, 0 DRC, 0 antenna
+     - 0 router, 0 DRC; 1 antenna net after the second ECO
      - 716,483
      - r8_tree.rst

@@ -6,7 +6,7 @@ The time-histogram cluster concentrator (TCC) of our timing-layer front-end ASIC
 
 Run r7 after detailed routing, the ECO and finishing (ORFS's final routing picture, reduced, from run r6, whose placement, tree and routing run r7 rebuilt with the same sha1 at commit 8371b7f): the six SRAMs in pink, the central band with lane 0 above lane 1, the shared logic and the AHB side in the east bay. The router finished with no violations, and so did the ECO's. Run r8's layout is in its record.
 
-**Status: SIGNOFF PASS** (`signoff run signoff/tcc.toml`, 29 passed) in run r7, which ran `make signoff` in one start from a clean checkout of commit 8371b7f. Every mode and corner meets setup and hold, with zero router, DRC, LVS, antenna, slew and capacitance violations. Not met: the specification's core clock insertion delay (3.5 ns) and skew (0.6 ns) at ss, which the project's own clock-tree check measures (run r7: 5.247 and 0.927 ns). Run r8 carried the tree of commit 1e46366, which hangs the bridge's lone free-branch synchronizer on a repeated chain and puts a repeater beside the clock pin, through routing and sign-off from run r7's placement: the clock figures fell to 5.023 and 0.793 ns, and its sign-off failed electrical on one SRAM output pin (55 fF against 27.56 fF). Commit ce5ce36 makes the ECO buffer such pins; its rerun on run r8's routed database was not finished when this was written, so the flow at the head of the repository has not been signed off as a whole. The open items below list it.
+**Status: SIGNOFF PASS** (`signoff run signoff/tcc.toml`, 29 passed) in run r7, which ran `make signoff` in one start from a clean checkout of commit 8371b7f. Every mode and corner meets setup and hold, with zero router, DRC, LVS, antenna, slew and capacitance violations. Not met: the specification's core clock insertion delay (3.5 ns) and skew (0.6 ns) at ss, which the project's own clock-tree check measures (run r7: 5.247 and 0.927 ns). Run r8 carried the tree of commit 1e46366, which hangs the bridge's lone free-branch synchronizer on a repeated chain and puts a repeater beside the clock pin, through routing and sign-off from run r7's placement: the clock figures fell to 5.023 and 0.793 ns, and its sign-off failed electrical on one SRAM output pin (55 fF against 27.56 fF). Commit ce5ce36 makes the ECO buffer such pins. Its rerun on run r8's routed database buffered three SRAM outputs and electrical passed, but antenna failed on one net that the ECO's three antenna rounds left (`net5280`, met2, ratio 613 against 400), so the flow at the head of the repository has not yet been signed off as a whole. The open items below list both.
 
 ## Targets and results
 
@@ -25,7 +25,7 @@ Run r7 after detailed routing, the ECO and finishing (ORFS's final routing pictu
 | Signals on met1 to met4, power on met4 and met5 | global route without overflow (met1 48%, met2 42%, met3 40%, met4 14%); detailed route: no violations after 13 iterations and three antenna rounds (run r5's routing, rebuilt in run r7); the ECO routed its changes to zero; sign-off: 0 router violations, 0 DRC, LVS clean, no net over the antenna ratio. Met | runs r5 and r6, sign-off |
 | Idle standard-cell power at most 15% of full load | 4.423 mW over the workload's idle window against 103.797 mW at full load: 4.3% (macros apart, at 5 mW each) | `make idle-power`, run r7 |
 | Static IR drop 3% per rail, 5 mW per SRAM | 0.04% at 152.5 mW, fed over the met5 straps, which the block takes as its pins | sign-off, run r7 |
-| Sign-off (`signoff run signoff/tcc.toml`) | run r7, `make signoff` in one start from a clean checkout: SIGNOFF PASS, 29 passed (frozen, rebuilt, levels, faults and record not applicable). Run r8: SIGNOFF FAIL, 28 passed, electrical failed on `u_lane1/u_cal_ram/u_macro/dout0[11]` (55 fF against 27.56 fF), which the ECO of ce5ce36 buffers (not yet signed off) | runs r7 and r8 |
+| Sign-off (`signoff run signoff/tcc.toml`) | run r7, `make signoff` in one start from a clean checkout: SIGNOFF PASS, 29 passed (frozen, rebuilt, levels, faults and record not applicable). Run r8: SIGNOFF FAIL, 28 passed, electrical failed on `u_lane1/u_cal_ram/u_macro/dout0[11]` (55 fF against 27.56 fF); with the ECO of ce5ce36, which buffers it, SIGNOFF FAIL, 28 passed, antenna failed on one net (ratio 613 against 400) | runs r7 and r8 |
 | Scan: 8 chains, own shift simulation on the final netlist | 8 chains shift their length, and the database matches the stitch report | `make scan-shift`, run r7 |
 | No control output unknown after reset (Icarus) | every control output known after reset | `make reset-x-netlist`, run r7 |
 | IHP port check: no negative slack at slow, 1.08 V, 125 C before layout | +5.36 ns (core_clk), +8.12 ns (hclk); 64,445 cells against 59,378 on sky130; early sign-off passes | `make ihp-port-check`, `make ihp-early`, run r7 |
@@ -78,6 +78,7 @@ The RTL is frozen at commit b6c741b (specification, RTL freeze). A later change 
 Every failing check of runs r7 and r8 and what we know of its cause; the open ones stand in `signoff/pending`.
 
 - Core clock at ss (`make clock-check`, the project's own check): insertion delay and skew over 3.5 ns and 0.6 ns with extracted parasitics (run r8: 5.023 and 0.793 ns; run r7: 5.247 and 0.927 ns; met at ff). Run r8's tree removed run r7's latest register, the bridge synchronizer on a leaf 1,650 um away, so the registers now span 4.23 to 4.71 ns. The SRAM clock pins hang one clkbuf_4 behind their capture registers' leaf on purpose and set the latest arrival. The delay itself is in the structure: 0.9 ns from the west-edge pin to the root buffer's output, 0.6 ns in the gate and five tree levels and a leaf below it (floorplan document, Clocks; clock-tree trials t1 to t5 in `runs/r6_tree_trials.rst`). A 3.5 ns tree needs fewer and lighter levels than TritonCTS builds around these macros.
+- Antenna after the ECO (run r8 at ce5ce36, pending row `tcc:antenna`): `net5280` on met2 at `u_lane1/u_histogram/_2747_/A2`, ratio 613 against 400. The ECO rerouted the net and its three antenna rounds left it; OpenROAD's own check named the same net. The ECO needs a diode or a layer change for a net that its rounds leave, before the head of the repository can be signed off again.
 - The flow's SDC holds `test_mode` at 0, so the nets of the test-mode reset bypass are constant to the resizer, which passes over them at placement and global routing; only the ECO repairs them, with `test_mode` free. The earlier stages should do the same.
 - The ECO's routing stops on DRT-1231 (no access point) at a flip-flop's reset pin that it did not change, and the stage runs again with that cell's wires destroyed: once in runs r5 to r7 (`u_registers/threshold_written_q[3]`, `u_lane0/u_region_unit/u_peak_slots/boundary_energy[5]`), twice in run r8 (`u_lane1/u_histogram/u_bin_buffer/entry_q[12]`, then `u_lane0/u_region_unit/u_peak_slots/slot_energy[22]`), about 8 minutes each. The stage allows three attempts. Why these pins lose their access point is not known.
 - The ECO's hold list (`flow/sky130/eco_hold_pins.txt`) names a pin of this placement; another placement can need another entry.
