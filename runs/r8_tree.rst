@@ -99,7 +99,7 @@ ECO again at ce5ce36
 
 ``make signoff`` was started again in the same clone at commit ce5ce36 (19:46), which reran the ECO and what follows. The ECO buffered three SRAM outputs on the extracted wires (``u_lane1/u_cal_ram/u_macro/dout0[11]``, ``dout0[14]`` and ``dout0[31]``) besides the five sizings and the delay cell. Its router stopped on the same two reset pins as before, and the third attempt routed to zero; OpenROAD's antenna check still named one net after the three antenna rounds.
 
-The second sign-off (``build/signoff/results.txt``, 20:46 to 21:08):
+The second sign-off (``build/signoff/results.txt``, 20:46 to 21:07):
 
 .. code-block:: text
 
@@ -112,6 +112,7 @@ The second sign-off (``build/signoff/results.txt``, 20:46 to 21:08):
    FAIL signoff_tcc 985s (see build/signoff/signoff_tcc.log)
        SIGNOFF FAIL tcc (not signed off): 28 passed; failed: antenna; not applicable: frozen, rebuilt, levels, faults, record
    FAIL clock_tree 64s (see build/signoff/clock_tree.log)
+   PASS idle_power 363s
 
 ``electrical`` passed (19 of 19). ``antenna`` failed on the net that OpenROAD's check had named after the ECO's rounds:
 
