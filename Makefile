@@ -35,11 +35,16 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
+# The typical corner, which only the ECO's hold search reads
+TYP_LIB_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $(KIT)/sky130_sram_1kbyte_1rw1r_32x256_8.lib
+
 # Stage inputs, by content
 CONFIG := $(ROOT)/flow/sky130/config.mk
 BACKEND := $(ROOT)/flow/sky130/backend.mk
 DETAIL := $(ROOT)/flow/sky130/detail.mk
+ECO := $(ROOT)/flow/sky130/eco.mk
 SDC := $(ROOT)/flow/sdc/tcc.sdc
+SHIFT_SDC := $(ROOT)/flow/sdc/tcc_shift.sdc
 HOOKS := $(ROOT)/flow/sky130
 TOOLS := $(shell command -v yosys openroad)
 SYNTH_INPUTS = $(TCC_RTL_FILES) $(CONFIG) $(KIT_FILES) $(TOOLS)
@@ -47,7 +52,7 @@ FLOORPLAN_INPUTS = $(CONFIG) $(SDC) $(addprefix $(HOOKS)/,macros.tcl tapcell.tcl
 PLACE_INPUTS = $(CONFIG) $(SDC) $(addprefix $(HOOKS)/,scan_stitch.tcl pins.tcl padding.tcl detail_place.tcl supplies.tcl)
 CTS_INPUTS = $(CONFIG) $(BACKEND) $(SDC) $(addprefix $(HOOKS)/,padding.tcl clock_detach.tcl clock_balance.tcl clock_attach.tcl clock_trunk.tcl post_cts.tcl supplies.tcl)
 ROUTE_INPUTS = $(CONFIG) $(BACKEND) $(SDC) $(addprefix $(HOOKS)/,global_route.tcl antennas.tcl padding.tcl supplies.tcl)
-ECO_INPUTS = $(CONFIG) $(BACKEND) $(DETAIL) $(SDC) $(addprefix $(HOOKS)/,eco.tcl eco_extract.tcl eco_hold_pins.txt padding.tcl supplies.tcl)
+ECO_INPUTS = $(CONFIG) $(BACKEND) $(DETAIL) $(ECO) $(SDC) $(SHIFT_SDC) $(addprefix $(HOOKS)/,eco.tcl eco_extract.tcl eco_hold_query.tcl padding.tcl supplies.tcl)
 
 # A stage's hash file is rewritten only when the content of its inputs or the
 # settings change, so checkout dates never cause a rerun. Comment lines of
@@ -175,11 +180,13 @@ $(STAMPS)/route.done: $(STAMPS)/global_route.done $(STAMPS)/detail.hash
 
 global-route: $(STAMPS)/global_route.done
 
-# ECO on the routed database: slew, capacitance, setup and hold repaired on
+# ECO on the routed database: slew, capacitance and hold repaired on
 # extracted parasitics, the changed nets routed again (eco.tcl). Parasitics
 # are extracted in sessions of their own (eco_extract.tcl), before the ECO from
 # 5_3_fillcell.odb and after it from the 5_route.odb that it writes, whose
-# figures the last log reports. The stage always starts from 5_3_fillcell.odb.
+# figures the last log reports. The hold endpoints come from one session a
+# mode (eco_hold_query.tcl) at ss, tt and ff. The stage always starts from
+# 5_3_fillcell.odb.
 # When the router stops on pins without access point (DRT-1231), eco.tcl lists
 # their cells and the stage runs again with their wires destroyed, three runs
 # at most; the logs are 5_5_eco_1.log to 5_5_eco_3.log.
@@ -192,11 +199,20 @@ $(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.hash
 	rm -rf $(RESULTS)/eco_spef $(RESULTS)/eco_after_spef $(RESULTS)/5_route.odb
 	$(ORFS) run RUN_SCRIPT=$(HOOKS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 		TCC_ECO_INPUT=5_3_fillcell.odb TCC_ECO_SPEF_DIR=$(RESULTS)/eco_spef > /dev/null
-	test -s $(RESULTS)/eco_spef/slow.spef && test -s $(RESULTS)/eco_spef/fast.spef
-	rm -f $(RESULTS)/eco_no_access.txt
+	test -s $(RESULTS)/eco_spef/slow.spef && test -s $(RESULTS)/eco_spef/typ.spef && test -s $(RESULTS)/eco_spef/fast.spef
+	rm -f $(RESULTS)/eco_hold_pins.txt $(RESULTS)/eco_no_access.txt
+	touch $(RESULTS)/eco_hold_pins.txt
+	for mode in func shift; do \
+		sdc=$(SDC); test $$mode = shift && sdc=$(SHIFT_SDC); \
+		$(ORFS) run RUN_SCRIPT=$(HOOKS)/eco_hold_query.tcl RUN_LOG_NAME_STEM=5_4_eco_hold_$$mode \
+			CORNERS="slow typ fast" TYP_LIB_FILES="$(TYP_LIB_FILES)" \
+			TCC_ECO_INPUT=5_3_fillcell.odb TCC_ECO_MODE_SDC=$$sdc TCC_ECO_SPEF_DIR=$(RESULTS)/eco_spef \
+			TCC_ECO_HOLD_PINS=$(RESULTS)/eco_hold_pins.txt > /dev/null || exit 1; \
+	done
 	for attempt in 1 2 3; do \
 		if $(ORFS) run RUN_SCRIPT=$(HOOKS)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_$$attempt \
-			TCC_ECO_SPEF_DIR=$(RESULTS)/eco_spef TCC_ECO_NO_ACCESS=$(RESULTS)/eco_no_access.txt > /dev/null; then break; fi; \
+			TCC_ECO_SPEF_DIR=$(RESULTS)/eco_spef TCC_ECO_HOLD_PINS=$(RESULTS)/eco_hold_pins.txt \
+			TCC_ECO_NO_ACCESS=$(RESULTS)/eco_no_access.txt > /dev/null; then break; fi; \
 		test -s $(RESULTS)/eco_no_access.txt || exit 1; \
 		echo "eco: attempt $$attempt stopped on pins without access point: $$(sort -u $(RESULTS)/eco_no_access.txt | tr '\n' ' ')"; \
 	done

@@ -4,3 +4,4 @@
 include $(dir $(DESIGN_CONFIG))config.mk
 include $(dir $(DESIGN_CONFIG))backend.mk
 include $(dir $(DESIGN_CONFIG))detail.mk
+include $(dir $(DESIGN_CONFIG))eco.mk

@@ -137,21 +137,24 @@ if {![info exists ::env(TCC_ECO_DESIGN)] || $::env(TCC_ECO_DESIGN)} {
     set_case_analysis 0 [get_ports test_mode]
 }
 
-# Delay cells in front of the hold pins listed in eco_hold_pins.txt
-set file [open $::env(TCC_HOOKS)/eco_hold_pins.txt]
-set hold_pins {}
-foreach line [split [read $file] "\n"] {
-    set line [string trim $line]
-    if {$line ne "" && [string index $line 0] ne "#"} {
-        lappend hold_pins $line
-    }
-}
+# Delay cells in front of the hold endpoints that eco_hold_query.tcl found
+# on this database in every mode. A cell on a pin without setup room would
+# trade the hold miss for a setup miss in the functional mode, so such a pin
+# is reported and left for sign-off to judge.
+set file [open $::env(TCC_ECO_HOLD_PINS)]
+set hold_pins [lsort -unique [split [string trim [read $file]] "\n"]]
 close $file
 set index 0
 foreach name $hold_pins {
+    if {$name eq ""} continue
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
         error "eco.tcl: hold pin $name is not in the design"
+    }
+    set setup [get_property $pin slack_max]
+    if {$setup < 1.5} {
+        utl::warn FLW 949 "eco.tcl: $name has $setup ns of setup slack, too little for a delay cell"
+        continue
     }
     set iterm [sta::sta_to_db_pin $pin]
     set location [[$iterm getInst] getLocation]
@@ -455,11 +458,16 @@ proc tcc_detailed_route {route_args} {
 }
 tcc_detailed_route $route_args
 
-# Antenna rounds as after the flow's detailed routing: the rerouted nets can
-# break the ratio again. New diodes come with their own detailed route.
+# Antenna rounds
+# Each round reroutes the diodes' nets and their neighbours, which can push
+# another long net over the ratio. In run r8 the rounds chased the SRAM read
+# data nets that climb 430 um on met2 to the histogram (two diodes on
+# net5367, then net5280 at 613 against 400 when the rounds ran out). With a
+# margin every net near the limit gets its diode in the first round, and the
+# rounds go on until none is left.
 set rounds 0
-while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-    repair_antennas
+while {[check_antennas] && $rounds < $::env(TCC_ECO_ANTENNA_ROUNDS)} {
+    repair_antennas -ratio_margin 20
     tcc_detailed_route $route_args
     incr rounds
 }

@@ -17,7 +17,7 @@ set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set spef_dir $::env(TCC_ECO_SPEF_DIR)
 file mkdir $spef_dir
 define_process_corner -ext_model_index 0 X
-foreach {corner model} {slow max fast min} {
+foreach {corner model} {slow max typ nom fast min} {
     extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.$model.calibre
     write_spef $spef_dir/$corner.spef
 }

@@ -1,0 +1,47 @@
+# Hold endpoints of one mode for the ECO
+# One session a mode, because a mode's case analysis cannot be dropped once
+# read. The pins under TCC_ECO_HOLD_MARGIN at any corner are appended to
+# TCC_ECO_HOLD_PINS.
+utl::set_metrics_stage "eco_hold__{}"
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(TCC_ECO_INPUT) 5_route.sdc
+set ::clock_tree_built 1
+read_sdc $::env(TCC_ECO_MODE_SDC)
+set_propagated_clock [all_clocks]
+
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(TCC_ECO_SPEF_DIR)/$corner.spef
+}
+report_worst_slack -min
+
+# Paths first, then their pins: a pin query starts a new search, which
+# frees the paths.
+set margin $::env(TCC_ECO_HOLD_MARGIN)
+set endpoints {}
+foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 10000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    lappend endpoints [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+
+set found 0
+set file [open $::env(TCC_ECO_HOLD_PINS) a]
+foreach endpoint $endpoints {
+    lassign $endpoint name slack
+
+    # Ports and macro pins take no delay cell
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        utl::warn FLW 945 "eco_hold_query.tcl: port $name has hold slack $slack and is left"
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        utl::warn FLW 946 "eco_hold_query.tcl: macro pin $name has hold slack $slack and is left"
+        continue
+    }
+    puts $file $name
+    utl::info FLW 947 "eco_hold_query.tcl: $name, hold slack $slack ns in [file tail $::env(TCC_ECO_MODE_SDC)]"
+    incr found
+}
+close $file
+utl::info FLW 948 "eco_hold_query.tcl: $found hold endpoints under $margin ns"
