@@ -3,8 +3,12 @@
 # read. The pins under TCC_ECO_HOLD_MARGIN at any corner are appended to
 # TCC_ECO_HOLD_PINS.
 utl::set_metrics_stage "eco_hold__{}"
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(TCC_ECO_INPUT) 5_route.sdc
+# The database alone, without the flow's functional SDC: read under the
+# shift mode's constraints, both sets crashed OpenSTA (signal 11 in
+# enqueueRefPinInputDelays).
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(TCC_ECO_INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(TCC_ECO_MODE_SDC)
 set_propagated_clock [all_clocks]
