@@ -86,7 +86,7 @@ Pins
      - Within 100 um of the centre line, beside the output stage
    * - ``ahb_*``, ``hclk``, ``hresetn``, ``scan_*``, ``test_mode``
      - South
-     - East end, under the bay (from 10 um east of bank 1's halo)
+     - East end, under the bay, from the east edge of bank 1's halo (10 um east of the macro) to 5 um short of the core's east edge
 
 Signal pins are on met3 (west and east) and met2 (south). ``flow/sky130/pins.tcl`` sets the regions and ORFS's ``place_pins`` orders the pins inside them after the first global placement.
 
@@ -109,13 +109,13 @@ Power grid
      - 1.6 um
      - 27.14 um (59 sites)
    * - met5
-     - Flat straps across the whole die, with the block's supply pins
+     - Flat straps across the core (x = 10.12 to 1,987.66 um), with the block's supply pins
      - 1.6 um
      - 27.2 um (10 rows)
 
 Each macro's ``vccd1`` and ``vssd1`` ring has upright met4 sides, and the met5 straps that cross them are joined to them by a macro grid. Signals stay on met1 to met4.
 
-The straps are sized for the specification's 3% static drop (54 mV at 1.8 V). As a working figure we take 100 mW for the block, of which 30 mW are the six SRAMs at 5 mW, so each rail carries about 56 mA. A 1.6 um met5 strap across the 1,998 um die has 36 ohm at 0.0285 ohm per square, and the 49 straps of each net share the current, 1.1 mA each. Fed from both ends and loaded evenly, a strap drops I R / 8, about 5 mV. The met4 and met1 segments between straps add well under 1 mV, so the estimate is about 6 mV, a tenth of the limit. The figure that counts is sign-off's, from the real workload and the real feed points.
+The straps are sized for the specification's 3% static drop (54 mV at 1.8 V). As a working figure we take 100 mW for the block, of which 30 mW are the six SRAMs at 5 mW, so each rail carries about 56 mA. A 1.6 um met5 strap across the 1,977.5 um core has 35 ohm at 0.0285 ohm per square. Run r7's final database has 49 VSS and 48 VDD straps, so a VDD strap carries about 1.2 mA. Fed from both ends and loaded evenly, a strap drops I R / 8, about 5 mV. The met4 and met1 segments between straps add well under 1 mV, so the estimate is about 6 mV, a tenth of the limit. The figure that counts is sign-off's, from the real workload and the real feed points.
 
 Clocks
 ------

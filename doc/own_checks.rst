@@ -64,7 +64,24 @@ The final database is checked with ``make scan-shift ODB=build/tcc/results/sky13
 Results
 -------
 
-The placed database (``3_place.odb``) holds 39,890 cells in its netlist and 13,005 scan flops, all of them on the eight chains.
+Run r7 ran both checks on its final database as steps of ``make signoff``: ``make scan-shift`` on ``6_final.odb`` with the flow's stitch report, and ``make reset-x-netlist`` on ``6_final.v``. Both passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Simulation
+   * - ``scan-shift``, run r7, ``6_final.odb``
+     - PASS, stitch report and all eight chains, 13,013 scan flops in all (1,846 on chains 0, 1, 2, 4 and 5, 1,847 on chains 3 and 6 and 89 on chain 7, none inverted)
+     - 181 s
+   * - ``reset-x-netlist``, run r7, ``6_final.v``
+     - PASS, all seven items, ``scan_out`` included
+     - 16 s
+
+In run r7 every chain ends on a flop that the core or fabric reset clears (chain 7 on ``u_bridge/request_q``), so ``scan_out`` is known after reset.
+
+The other results come from the placed database at commit 17748c3, where the checks were added, and were not repeated in run r7. That database held 39,890 cells in its netlist and 13,005 scan flops.
 
 .. list-table::
    :header-rows: 1
@@ -91,6 +108,4 @@ The placed database (``3_place.odb``) holds 39,890 cells in its netlist and 13,0
      - The unstitched database stops the trace at ``scan_in[0]``. The broken netlist fails chain 3 (the pattern comes out after 1,732 cycles instead of 1,733) and the stitch report on chain 0, while the other seven chains pass, as required
      - 190 to 215 s
 
-In the placed netlist, chains 0, 6 and 7 end on flops that have no reset (``u_sorter/send_list_q[4]``, ``u_lane1/u_region_unit/u_region_buffer/held_time[492]`` and ``u_bridge/access_read_data[26]``), so those ``scan_out`` bits are unknown in functional operation until the flops are first written. The RTL and the synthesized netlist drive ``scan_out`` low. Ending each chain on a flop that the core or fabric reset clears would make the outputs known after reset.
-
-The final database has not been run yet.
+In that placed netlist, chains 0, 6 and 7 ended on flops that have no reset (``u_sorter/send_list_q[4]``, ``u_lane1/u_region_unit/u_region_buffer/held_time[492]`` and ``u_bridge/access_read_data[26]``), so those ``scan_out`` bits stayed unknown until the flops were first written.

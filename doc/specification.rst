@@ -195,7 +195,12 @@ Budgets
 
 Clock skew is at most 0.6 ns and insertion delay at most 3.5 ns, counting the flops and the macros' clock pins. Hold is met at ss, 1.60 V, 100 C and at ff, 1.95 V, -40 C with 50 ps of uncertainty.
 
-The plan's cell estimate at ``PEAKS = 4`` is about 26,000 cells: 2,200 per lane for input, time correction, fill and bank control; 4,100 per lane for the region buffer pair (3,008 flops) and window; 3,200 per lane for the peak list and slots (about 700 per slot); 700 per lane for the cluster queue; 4,400 for the divider, sorter and output; and 1,300 for the AHB slave, bridge, registers and clock control. In this plan the region buffers, not the peak slots, are the largest unit, so ``PEAKS`` sets less of the area than the requirement suggests. The first synthesis (``make peaks-count``, ABC's delay script with the platform's adder map, hierarchy kept) counted these standard cells, both lanes together, SRAMs apart:
+Planned size
+~~~~~~~~~~~~
+
+The block is planned at about 36,000 standard cells, and ``PEAKS`` is set between 2 and 6 to come nearest that size. The plan's cell estimate at ``PEAKS = 4`` is about 26,000 cells: 2,200 per lane for input, time correction, fill and bank control; 4,100 per lane for the region buffer pair (3,008 flops) and window; 3,200 per lane for the peak list and slots (about 700 per slot); 700 per lane for the cluster queue; 4,400 for the divider, sorter and output; and 1,300 for the AHB slave, bridge, registers and clock control. In this plan the region buffers, not the peak slots, are the largest unit, so ``PEAKS`` sets less of the area than the requirement suggests.
+
+``make peaks-count`` synthesizes the RTL of commit 40cf6d9 at ``PEAKS`` = 2, 4 and 6 with two mappings, each in a folder of its own, and counts the standard cells of both lanes together, SRAMs apart. ABC's delay mapping uses the flow's defaults (ABC's speed script after the platform's adder map, hierarchy kept). The layout mapping uses the settings in ``flow/sky130/config.mk``. The counts are:
 
 .. list-table::
    :header-rows: 1
@@ -205,37 +210,43 @@ The plan's cell estimate at ``PEAKS = 4`` is about 26,000 cells: 2,200 per lane 
      - ``PEAKS`` = 4
      - ``PEAKS`` = 6
    * - Lane input, time correction, fill and bank control
-     - 8,243
-     - 8,291
-     - 8,302
+     - 8,263
+     - 8,251
+     - 8,279
    * - Region buffer pair and window
-     - 12,820
-     - 12,809
-     - 12,796
+     - 12,846
+     - 12,816
+     - 12,808
    * - Peak list and peak slots
-     - 2,674
-     - 6,212
-     - 10,165
+     - 2,681
+     - 6,289
+     - 10,052
    * - Cluster queue
      - 1,145
      - 2,215
      - 2,997
    * - Divider, sorter, arbiter and output
-     - 6,352
-     - 6,889
-     - 6,375
+     - 6,748
+     - 6,383
+     - 6,379
    * - AHB slave, bridge, registers, clock and reset control
-     - 1,472
-     - 1,470
-     - 1,463
-   * - Total
-     - 32,706
-     - 37,886
-     - 42,098
+     - 1,447
+     - 1,458
+     - 1,516
+   * - Total, ABC's delay mapping
+     - 33,130
+     - 37,412
+     - 42,031
+   * - Total, layout mapping
+     - 52,167
+     - 59,372
+     - 65,712
 
-``PEAKS = 4`` comes nearest 36,000, 5% over it, so it stays. The region buffer pair is the largest unit and does not depend on ``PEAKS``, while each step of ``PEAKS`` adds about 2,600 cells, mostly in the peak slots. The count stands as measured, with no logic added or cut. The IHP netlist of the same RTL has 64,331 cells (64,445 after commit 40cf6d9, run r4), because IHP has no enable flip-flop and each of the 7,304 enable registers needs its own multiplexer.
+``PEAKS = 4`` comes nearest 36,000, 4% over it, so it stays. The region buffer pair is the largest unit and does not depend on ``PEAKS``, while each step of ``PEAKS`` adds about 2,200 cells with ABC's delay mapping, mostly in the peak slots. The count stands as measured, with no logic added or cut. The first synthesis of the frozen RTL (commit b6c741b) gave 32,706, 37,886 and 42,098 cells with the same mapping. The IHP netlist of the same RTL has 64,325 standard cells (64,439 after commit 40cf6d9, run r4), six macros apart, because IHP has no enable flip-flop and each of the 7,304 enable registers needs its own multiplexer.
 
-The netlist that is placed is synthesized differently: without ABC's mapping pass and with no adder map, so that adders get carry lookahead (run p1 shows the ripple chains of the first mapping missing the clock by 3.76 ns). It has 58,053 cells, more and smaller, for about 4% more area.
+The delay mapping is the count held against the planned 36,000. The layout mapping gives about 1.6 times as many cells (1.57, 1.59 and 1.56 at ``PEAKS`` = 2, 4 and 6) for about 4% more area. The platform's adder map turns every adder into a ripple chain of full adders, and in run p1 these chains missed the clock at the slow corner by 3.76 ns. The layout synthesis therefore runs without ABC's pass inside ``synth`` and without an adder map, so the adders get carry lookahead, and setup was met at placement in run p2 (+1.97 ns). The lookahead logic maps to many small cells in place of the kit's full and half adders. At ``PEAKS = 4`` the layout mapping has 16,840 ``nand2_1`` cells against 2,097, and every unit grows by 1.4 to 1.8 times.
+
+Note that the netlist of a full run comes from the flow's own synthesis, so its count can differ slightly from the one above. Run r7's layout netlist has 59,372 standard cells, the same as the layout mapping here.
 
 RTL freeze
 ----------

@@ -20,3 +20,10 @@ idle-power-selftest:
 			--idle $(POWER_ROOT)/tests/cases/idle_power/$$idle.json; then \
 			echo "idle_power.py passed $$idle"; exit 1; fi; done
 	@echo "idle-power-selftest: the check failed on both bad reports as it must"
+
+# Feed points for sign-off's IR drop, written into the committed
+# signoff/power_sources.toml, which the sign-off configuration includes
+.PHONY: power-sources
+power-sources: $(STAMPS)/floorplan.done
+	TCC_ODB=$(RESULTS)/2_floorplan.odb TCC_OUT=$(POWER_ROOT)/signoff/power_sources.toml \
+		$(OPENROAD) $(POWER_ROOT)/scripts/power_sources.tcl

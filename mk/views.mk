@@ -1,25 +1,68 @@
-# Hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist and SDC
+# Hand-off views: GDS, LEF, Liberty and SPEF per corner, netlists and SDC per mode
 
 VIEWS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-VIEWS_RESULTS := $(VIEWS_ROOT)/build/tcc/results/sky130hd/tcc/base
+VIEWS_RESULTS ?= $(VIEWS_ROOT)/build/tcc/results/sky130hd/tcc/base
 VIEWS_OUT ?= $(VIEWS_ROOT)/build/views
 VIEWS_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-VIEWS_SRAM := $(VIEWS_ROOT)/build/kit/sky130/sky130_sram_1kbyte_1rw1r_32x256_8.lib
+VIEWS_SRAM ?= $(VIEWS_ROOT)/build/kit/sky130/sky130_sram_1kbyte_1rw1r_32x256_8.lib
 VIEWS_RCX := $(PDK_ROOT)/sky130A/libs.tech/openlane
+VIEWS_WORK = $(VIEWS_OUT)/work
 
-.PHONY: views
+# Corners and modes
+VIEWS_CORNERS := ss tt ff
+VIEWS_MODES := func shift
+VIEWS_SESSION = TCC_ODB=$(VIEWS_RESULTS)/6_final.odb TCC_VIEWS=$(VIEWS_OUT) TCC_WORK=$(VIEWS_WORK) TCC_CORNERS="$(VIEWS_CORNERS)" \
+	TCC_SRAM=$(VIEWS_SRAM) TCC_SDC_func=$(VIEWS_ROOT)/flow/sdc/tcc.sdc TCC_SDC_shift=$(VIEWS_ROOT)/flow/sdc/tcc_shift.sdc \
+	TCC_CELLS_ss=$(VIEWS_CELLS)/sky130_fd_sc_hd__ss_100C_1v60.lib TCC_RCX_ss=$(VIEWS_RCX)/rules.openrcx.sky130A.max.calibre \
+	TCC_CELLS_tt=$(VIEWS_CELLS)/sky130_fd_sc_hd__tt_025C_1v80.lib TCC_RCX_tt=$(VIEWS_RCX)/rules.openrcx.sky130A.nom.calibre \
+	TCC_CELLS_ff=$(VIEWS_CELLS)/sky130_fd_sc_hd__ff_n40C_1v95.lib TCC_RCX_ff=$(VIEWS_RCX)/rules.openrcx.sky130A.min.calibre \
+	openroad -no_init -threads $(NUM_CORES) -exit $(VIEWS_ROOT)/scripts/write_views.tcl
+
+# write_abstract_lef writes no ANTENNAGATEAREA or ANTENNADIFFAREA on the pins, and OpenROAD has no documented way to add them.
+VIEWS := tcc.gds tcc.lef tcc.v tcc_pg.v $(foreach mode,$(VIEWS_MODES),tcc_$(mode).sdc) \
+	$(foreach corner,$(VIEWS_CORNERS),tcc_$(corner).lib tcc_$(corner).spef)
+
+.PHONY: views views-write views-check views-selftest
 
 views: gds
-	@mkdir -p $(VIEWS_OUT)
-	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_OUT)/tcc.gds
-	TCC_ODB=$(VIEWS_RESULTS)/6_final.odb TCC_CORNER=slow TCC_SDC=$(VIEWS_ROOT)/flow/sdc/tcc.sdc TCC_VIEWS=$(VIEWS_OUT) \
-		TCC_LIBS="$(VIEWS_CELLS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(VIEWS_SRAM)" \
-		TCC_RCX=$(VIEWS_RCX)/rules.openrcx.sky130A.max.calibre \
-		openroad -no_init -threads $(NUM_CORES) -exit $(VIEWS_ROOT)/scripts/write_views.tcl > $(VIEWS_OUT)/slow.log 2>&1
-	TCC_ODB=$(VIEWS_RESULTS)/6_final.odb TCC_CORNER=fast TCC_SDC=$(VIEWS_ROOT)/flow/sdc/tcc.sdc TCC_VIEWS=$(VIEWS_OUT) \
-		TCC_LIBS="$(VIEWS_CELLS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(VIEWS_SRAM)" \
-		TCC_RCX=$(VIEWS_RCX)/rules.openrcx.sky130A.min.calibre \
-		openroad -no_init -threads $(NUM_CORES) -exit $(VIEWS_ROOT)/scripts/write_views.tcl > $(VIEWS_OUT)/fast.log 2>&1
-	@for view in tcc.gds tcc.lef tcc.v tcc.sdc tcc_slow.lib tcc_fast.lib tcc_slow.spef tcc_fast.spef; do \
-		test -s $(VIEWS_OUT)/$$view || { echo "views: $$view missing"; exit 1; }; done
-	@ls -l $(VIEWS_OUT)
+	$(MAKE) --no-print-directory views-write
+
+# One openroad session per corner, because a timing model written with
+# several corners loaded takes the slow corner's clock-to-output at the others.
+# The mode sessions read the corners' SPEF, so they run last.
+views-write:
+	@mkdir -p $(VIEWS_WORK)
+	rm -f $(addprefix $(VIEWS_OUT)/,$(VIEWS))
+	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_OUT)/tcc.gds || { echo "views: tcc.gds not written"; exit 1; }
+	@for corner in $(VIEWS_CORNERS); do \
+		echo "views: corner $$corner"; \
+		TCC_CORNER=$$corner $(VIEWS_SESSION) > $(VIEWS_WORK)/$$corner.log 2>&1 || \
+			{ echo "views: tcc_$$corner.lib or tcc_$$corner.spef not written, see $(VIEWS_WORK)/$$corner.log"; exit 1; }; \
+	done
+	@for mode in $(VIEWS_MODES); do \
+		echo "views: mode $$mode"; \
+		TCC_MODE=$$mode $(VIEWS_SESSION) > $(VIEWS_WORK)/$$mode.log 2>&1 || \
+			{ echo "views: tcc_$$mode.sdc not written, see $(VIEWS_WORK)/$$mode.log"; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory views-check
+	@ls -l $(addprefix $(VIEWS_OUT)/,$(VIEWS))
+
+views-check:
+	@test -d $(VIEWS_OUT) || { echo "views: no folder $(VIEWS_OUT)"; exit 1; }
+	@missing=0; for view in $(VIEWS); do \
+		test -s $(VIEWS_OUT)/$$view || { echo "views: $$view missing or empty in $(VIEWS_OUT)"; missing=1; }; \
+	done; exit $$missing
+
+# The check must pass a full folder and fail one that lacks a view and has an empty one.
+views-selftest:
+	@case=$$(mktemp -d); trap 'rm -rf $$case' EXIT; \
+	for view in $(VIEWS); do echo view > $$case/$$view; done; \
+	$(MAKE) --no-print-directory views-check VIEWS_OUT=$$case || { echo "views-selftest: the check failed a full folder"; exit 1; }; \
+	rm $$case/tcc_tt.lib; : > $$case/tcc_pg.v; \
+	if $(MAKE) --no-print-directory views-check VIEWS_OUT=$$case > $$case/check.txt 2>&1; then \
+		cat $$case/check.txt; echo "views-selftest: the check passed a folder without tcc_tt.lib"; exit 1; fi; \
+	cat $$case/check.txt; \
+	for view in tcc_tt.lib tcc_pg.v; do \
+		grep -q "views: $$view missing" $$case/check.txt || { echo "views-selftest: $$view not named"; exit 1; }; \
+	done; \
+	echo "views-selftest: the check failed on the bad folder as it must"

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Runs the CI checks in three parallel groups and prints one line per step
+# Runs the CI checks in four parallel groups and prints one line per step
 set -u
 
 cd "$(dirname "$0")/.."
@@ -28,12 +28,18 @@ placed=build/tcc/results/sky130hd/tcc/base/3_3_place_gp.odb
 # Function: lock, design, testbench and mutants
 function_group() {
     step bench signoff run signoff/tcc.toml --only lock,design,bench,mutants -j 4 --out "$out/signoff_function"
+}
+
+lane_hold_group() {
     step lane_hold_selftest make lane-hold-selftest
 }
 
 # sky130 flow through global placement, then the early sign-off and the floorplan check
+# The checks here judge constraints, macros, supplies and the floorplan, none
+# of which depends on timing-driven placement (23 minutes of global placement
+# in run r8), so CI places without it.
 layout_group() {
-    step place make ci-place NUM_CORES=8 || return 1
+    step place make ci-place NUM_CORES=8 ORFS_ARGS="GPL_TIMING_DRIVEN=0" || return 1
     step early_tcc signoff run signoff/tcc.toml --early "$placed" --out "$out/signoff_early_tcc"
     step check_floorplan make check-floorplan
     step check_floorplan_selftest make check-floorplan-selftest
@@ -50,6 +56,7 @@ ihp_group() {
 }
 
 function_group &
+lane_hold_group &
 layout_group &
 ihp_group &
 wait

@@ -1,4 +1,4 @@
-include = "signoff/tcc.limits.toml"
+include = ["signoff/tcc.limits.toml", "signoff/power_sources.toml"]
 design = "designs/tcc.json"
 
 # 58,000 cells and six macros on a 2 mm die: every tool gets three times its time-out

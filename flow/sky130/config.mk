@@ -71,6 +71,7 @@ export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TCC_HOOKS)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(TCC_HOOKS)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(TCC_HOOKS)/supplies.tcl
+export PRE_RESIZE_TCL = $(TCC_HOOKS)/resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(TCC_HOOKS)/detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TCC_HOOKS)/supplies.tcl
 export HOLD_SLACK_MARGIN = 0.15

@@ -10,7 +10,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # met4 straps run upright and stop at the SRAMs, met5 straps run across the
-# whole die and carry the block's supply pins. The floorplan document derives
+# whole core and carry the block's supply pins. The floorplan document derives
 # the widths and pitches (Power grid).
 define_pdn_grid -name core -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins

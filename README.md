@@ -18,7 +18,7 @@ Run r7 after detailed routing, the ECO and finishing (ORFS's final routing pictu
 | Half-cycle SRAM read path | +4.33 ns (read port, worst of the six macros) and +2.98 ns (calibration read-back, port 0 of `u_lane1/u_cal_ram`) at ss with sign-off's extracted parasitics; an estimate, since the SRAM Liberty is typical only | OpenSTA on run r5's final database (runs record, run r5) |
 | SRAM read data held until captured (capture registers clocked ahead of the macro) | met: 0.460 ns to spare at ss and 0.069 ns at ff, extracted parasitics | `make clock-check`, run r7 |
 | One accepted crossing of up to 512 hits every 256 cycles | `bench_crossing_cycles` = 256 | sign-off, run r7 |
-| About 36,000 cells, `PEAKS` 2 to 6 | 32,706 / 37,886 / 42,098 standard cells at `PEAKS` = 2 / 4 / 6 with ABC's delay mapping; `PEAKS` = 4 is nearest. 59,372 cells in the netlist as synthesized for layout, 67,328 placed with the tree, repair and ECO | `make peaks-count`; sign-off, run r7 |
+| About 36,000 cells, `PEAKS` 2 to 6 | 33,130 / 37,412 / 42,031 standard cells at `PEAKS` = 2 / 4 / 6 with ABC's delay mapping, `PEAKS` = 4 nearest. The layout mapping, whose adders use carry lookahead, gives 52,167 / 59,372 / 65,712, about 1.6 times as many. Run r7's layout netlist has 59,372 standard cells, 67,328 placed with the tree, repair and ECO | `make peaks-count` at this commit, not a run; sign-off, run r7 |
 | Starting utilization 45%, outline 1.5 : 1 | 658,144 um2 of standard cells at the floorplan stage gives a core of 1,977.5 x 1,319.2 um (aspect 1.499) at 44.6%; 716,625 um2 of cells at the end | floorplan document (Outline); sign-off, run r7 |
 | Band density at placement about 65% at most | central band 56.8%, east bay 59.8% (cells and taps) | `make check-floorplan`, run p3 |
 | Core clock skew 0.6 ns, insertion delay 3.5 ns | run r7: skew 0.927 ns at ss and 0.339 ns at ff, insertion 5.247 ns at ss and 1.903 ns at ff, with extracted parasitics; run r8 (tree of 1e46366): 0.793 and 0.297 ns, 5.023 and 1.826 ns. **Not met** at ss | `make clock-check`, runs r7 and r8 |
@@ -28,7 +28,7 @@ Run r7 after detailed routing, the ECO and finishing (ORFS's final routing pictu
 | Sign-off (`signoff run signoff/tcc.toml`) | run r7, `make signoff` in one start from a clean checkout: SIGNOFF PASS, 29 passed (frozen, rebuilt, levels, faults and record not applicable). Run r8: SIGNOFF FAIL, 28 passed, electrical failed on `u_lane1/u_cal_ram/u_macro/dout0[11]` (55 fF against 27.56 fF); with the ECO of ce5ce36, which buffers it, SIGNOFF FAIL, 28 passed, antenna failed on one net (ratio 613 against 400) | runs r7 and r8 |
 | Scan: 8 chains, own shift simulation on the final netlist | 8 chains shift their length, and the database matches the stitch report | `make scan-shift`, run r7 |
 | No control output unknown after reset (Icarus) | every control output known after reset | `make reset-x-netlist`, run r7 |
-| IHP port check: no negative slack at slow, 1.08 V, 125 C before layout | +5.36 ns (core_clk), +8.12 ns (hclk); 64,445 cells against 59,378 on sky130; early sign-off passes | `make ihp-port-check`, `make ihp-early`, run r7 |
+| IHP port check: no negative slack at slow, 1.08 V, 125 C before layout | +5.36 ns (core_clk), +8.12 ns (hclk); 64,439 standard cells against 59,372 on sky130, six SRAM macros apart in both; early sign-off passes | `make ihp-port-check`, `make ihp-early`, run r7 |
 | Testbench coverage 90% of lines and branches | 99.62% lines, 99.00% branches | sign-off, run r7 |
 | Mutants | 27 of 30 caught, 19 of 20 control mutants; survivors examined in the verification document (Mutants) | sign-off, run r7 |
 
@@ -66,7 +66,7 @@ Required tools, all used where they are installed:
 | `flow/` | ORFS configurations, hooks and SDC for sky130 and IHP |
 | `signoff/`, `designs/` | sign-off configurations, the specification's limits, the pending list and the design descriptions |
 | `scripts/`, `tests/` | the project's own checks, their testbenches and their bad inputs |
-| `doc/` | specification, interface, floorplan, verification, IHP reference and design review |
+| `doc/` | specification, interface, floorplan, integration notes, verification, IHP reference and design review |
 | `runs/` | run table, records and layout pictures |
 
 ## RTL freeze
