@@ -50,7 +50,7 @@ TOOLS := $(shell command -v yosys openroad)
 SYNTH_INPUTS = $(TCC_RTL_FILES) $(CONFIG) $(KIT_FILES) $(TOOLS)
 FLOORPLAN_INPUTS = $(CONFIG) $(SDC) $(addprefix $(HOOKS)/,macros.tcl tapcell.tcl capture_placement.tcl place_near.tcl channels.tcl pdn.tcl scan_replace.tcl clock_gates.tcl)
 PLACE_INPUTS = $(CONFIG) $(SDC) $(addprefix $(HOOKS)/,scan_stitch.tcl pins.tcl padding.tcl resize.tcl detail_place.tcl supplies.tcl)
-CTS_INPUTS = $(CONFIG) $(BACKEND) $(SDC) $(addprefix $(HOOKS)/,padding.tcl clock_detach.tcl clock_balance.tcl clock_attach.tcl clock_trunk.tcl post_cts.tcl supplies.tcl)
+CTS_INPUTS = $(CONFIG) $(BACKEND) $(SDC) $(addprefix $(HOOKS)/,padding.tcl clock_detach.tcl clock_upper.tcl clock_balance.tcl clock_attach.tcl clock_trunk.tcl post_cts.tcl supplies.tcl)
 ROUTE_INPUTS = $(CONFIG) $(BACKEND) $(SDC) $(addprefix $(HOOKS)/,global_route.tcl antennas.tcl padding.tcl supplies.tcl)
 ECO_INPUTS = $(CONFIG) $(BACKEND) $(DETAIL) $(ECO) $(SDC) $(SHIFT_SDC) $(addprefix $(HOOKS)/,eco.tcl eco_extract.tcl eco_hold_query.tcl padding.tcl supplies.tcl)
 

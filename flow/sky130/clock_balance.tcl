@@ -39,12 +39,12 @@ proc tcc_driver {net} {
     return NULL
 }
 
-# The repeater beside the clock pin is left out: every branch, gated or
-# not, lies below it, but the walk up from the leaves stops at the gates,
-# so only the free branch counted there, and each pass delayed the whole
-# tree by one step (trial t1).
+# The repeater beside the clock pin and the root buffer ahead of the gates
+# are left out: every branch, gated or not, lies below them, but the walk up
+# from the leaves stops at the gates, so only the free branch counted there,
+# and each pass delayed the whole tree by one step (trials t1 and u2).
 proc tcc_is_tree_buffer {inst} {
-    if {[string match clkport_* [$inst getName]]} {
+    if {[string match clkport_* [$inst getName]] || [$inst getName] eq "clkupper_root"} {
         return 0
     }
     return [regexp {__clkbuf_|__clkdlybuf} [[$inst getMaster] getName]]

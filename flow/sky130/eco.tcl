@@ -409,6 +409,124 @@ if {[info exists ::env(TCC_ECO_NO_ACCESS)] && [file exists $::env(TCC_ECO_NO_ACC
     utl::info FLW 939 "eco.tcl: wires of $count nets of [llength $listed] cells listed after DRT-1231 destroyed"
 }
 
+# Nets whose kept wire ends on a pin at a gcell line
+# The router's windows are bounded by gcell lines. A kept wire that ends on
+# such a line, on a pin that reaches across it, puts the pin into the window
+# beyond, where the pin has no access point, and the router stops with
+# DRT-1231 (net4659 at x = 1400.7 um on entry_q[12]/RESET_B in run r8). These
+# nets are routed again.
+proc tcc_wire_shapes {wire} {
+    set shapes {}
+    set iterator [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                lappend shapes [list via [[$via getBottomLayer] getName] {*}$box]
+                lappend shapes [list via [[$via getTopLayer] getName] {*}$box]
+            } else {
+                lappend shapes [list wire [[$shape getTechLayer] getName] {*}$box]
+            }
+        }
+    }
+    return $shapes
+}
+proc tcc_pin_boxes {iterm} {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set orient [$inst getOrient]
+    set boxes {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+            set layer [$box getTechLayer]
+            if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+            set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+            if {$orient in {MY R180}} {
+                lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+            }
+            if {$orient in {MX R180}} {
+                lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+            }
+            lappend boxes [list [$layer getName] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+        }
+    }
+    return $boxes
+}
+proc tcc_boundary_nets {} {
+    set block [ord::get_db_block]
+    set grid [$block getGCellGrid]
+    set lines [list [$grid getGridX] [$grid getGridY]]
+    set nets [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        set shapes {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![[$inst getMaster] isCore]} continue
+            lassign [$inst getLocation] x y
+            set points {}
+            foreach point [$iterm getPrefAccessPoints] {
+                lassign [$point getPoint] px py
+                lappend points [list [expr {$x + $px}] [expr {$y + $py}]]
+            }
+            if {$points eq ""} continue
+            foreach pin [tcc_pin_boxes $iterm] {
+                lassign $pin layer x0 y0 x1 y1
+                foreach axis {0 1} low [list $x0 $y0] high [list $x1 $y1] {
+                    foreach line [lindex $lines $axis] {
+                        if {$line <= $low || $line >= $high} continue
+                        set before 0
+                        set after 0
+                        foreach point $points {
+                            set coordinate [lindex $point $axis]
+                            if {$coordinate <= $line} { set before 1 }
+                            if {$coordinate >= $line} { set after 1 }
+                        }
+                        if {$before && $after} continue
+                        if {$shapes eq ""} {
+                            set shapes [tcc_wire_shapes [$net getWire]]
+                        }
+                        foreach shape $shapes {
+                            lassign $shape kind name sx0 sy0 sx1 sy1
+                            if {$name ne $layer || $sx1 < $x0 || $sx0 > $x1 || $sy1 < $y0 || $sy0 > $y1} continue
+                            set start [lindex [list $sx0 $sy0] $axis]
+                            set end [lindex [list $sx1 $sy1] $axis]
+                            if {$kind eq "via"} {
+                                set ends [expr {($start + $end) / 2 == $line}]
+                            } else {
+                                set along [expr {$sx1 - $sx0 > $sy1 - $sy0 ? 0 : 1}]
+                                set ends [expr {$along == $axis && ($start == $line || $end == $line)}]
+                            }
+                            if {$ends} {
+                                dict set nets $net "[$inst getName]/[[$iterm getMTerm] getName] at [expr {$line / 1000.0}] um"
+                                break
+                            }
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return $nets
+}
+set boundary 0
+dict for {net place} [tcc_boundary_nets] {
+    utl::info FLW 938 "eco.tcl: [$net getName] ends on $place"
+    odb::dbWire_destroy [$net getWire]
+    incr boundary
+}
+utl::info FLW 938 "eco.tcl: wires of $boundary nets that end on a pin at a gcell line destroyed"
+
 
 set wires_before [dict create]
 foreach net [$block getNets] {

@@ -7,6 +7,13 @@ set ::clock_tree_built 1
 read_sdc $::env(TCC_SDC_FILE)
 estimate_parasitics -placement
 
+# Shallow upper levels of the tree
+# The new nets have no parasitics until they are estimated again, and
+# clock_attach.tcl places the mux input by the core registers' mean arrival
+# (1.78 ns instead of 3.6 ns without the estimate, trial u5).
+source $::env(TCC_HOOKS)/clock_upper.tcl
+estimate_parasitics -placement
+
 # SRAM clock pins and the mux input
 source $::env(TCC_HOOKS)/clock_attach.tcl
 source $::env(TCC_HOOKS)/supplies.tcl

@@ -40,13 +40,13 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It takes about 35 minutes on this machine and runs, in three parallel groups: `signoff run signoff/tcc.toml --only lock,design,bench,mutants` and the lane-hold self-test of the testbench; the sky130 flow through global placement with the constraint, macro and supply checks, then `signoff run --early` on the placed database and the project's floorplan check with its self-test; and the IHP synthesis with `signoff run --early`, the port check, and the self-tests of the IHP port check, the clock-tree check and the idle-power check. It prints one line per step and a closing `N passed, N failed`.
+It runs four parallel groups: `signoff run signoff/tcc.toml --only lock,design,bench,mutants`; the lane-hold self-test of the testbench; the sky130 flow through global placement with the constraint, macro and supply checks, then `signoff run --early` on the placed database and the project's floorplan check with its self-test; and the IHP synthesis with `signoff run --early`, the port check, and the self-tests of the IHP port check, the clock-tree check and the idle-power check. CI's global placement is not timing-driven (`GPL_TIMING_DRIVEN=0`, passed by `scripts/ci_steps.sh`), unlike `make place`, because its checks concern constraints, macros, supplies and the floorplan, and timing-driven global placement alone took 23 minutes in run r8; the placed database of CI is therefore not the one that the layout is built from. It prints one line per step and a closing `N passed, N failed`.
 
 The whole layout and its sign-off are built by
 
     make signoff
 
-which runs the flow from synthesis to GDS (`make place`, `cts`, `global-route`, `route`, `eco`, `gds` on the way; `eco` repairs slew and capacitance on the routed database, with parasitics extracted from its wires, puts delay cells in front of the pins listed in `flow/sky130/eco_hold_pins.txt`, and routes the changed nets again), then `signoff run signoff/tcc.toml` in both modes, the IHP reference's early run, and the project's own checks: the scan shift simulation through every chain on the final database, the four-state reset simulation on the final netlist, the idle power ratio, the clock tree check, the floorplan check, the IHP port check, and the hand-off views (`make views`: GDS, LEF, Liberty and SPEF per corner, netlist, SDC). It prints one line per step into `build/signoff/results.txt`. Stages are saved under `build/` and rerun only when the content of their inputs changes, at a fixed `NUM_CORES` of 8. In run r7, one start from a clean checkout, the whole of `make signoff` took 3 h 47 min on this machine with another run beside it: 2 h 40 min to the end of detailed routing (1 h 58 min of it in detailed routing), the ECO 24 minutes, finishing 3 minutes and the sign-off steps 41 minutes.
+which runs the flow from synthesis to GDS (`make place`, `cts`, `global-route`, `route`, `eco`, `gds` on the way; `eco` repairs slew and capacitance on the routed database, with parasitics extracted from its wires, puts delay cells in front of the register pins whose hold slack it finds under 0.05 ns at ss, tt or ff in either mode on the database it is given, routes the changed nets again and repairs antennas until none is left), then `signoff run signoff/tcc.toml` in both modes, the IHP reference's early run, and the project's own checks: the scan shift simulation through every chain on the final database, the four-state reset simulation on the final netlist, the idle power ratio, the clock tree check, the floorplan check, the IHP port check, and the hand-off views (`make views`: GDS, LEF, Liberty and SPEF per corner, netlist, SDC). It prints one line per step into `build/signoff/results.txt`. Stages are saved under `build/` and rerun only when the content of their inputs changes, at a fixed `NUM_CORES` of 8. In run r7, one start from a clean checkout, the whole of `make signoff` took 3 h 47 min on this machine with another run beside it: 2 h 40 min to the end of detailed routing (1 h 58 min of it in detailed routing), the ECO 24 minutes, finishing 3 minutes and the sign-off steps 41 minutes.
 
 Other targets: `make peaks-count`, `make floorplan-size`, `make check-floorplan`, `make reset-x-rtl`, `make reset-x-netlist`, `make scan-shift`, `make clock-check`, `make idle-power`, `make lane-hold-selftest`, `make ihp-synth`, `make ihp-port-check`.
 
