@@ -140,13 +140,13 @@ Clocks
 
 The die's centre is at (998.89, 670.48).
 
-The tree is built in three steps. Before TritonCTS runs, ``flow/sky130/clock_detach.tcl`` takes the twelve SRAM clock pins and the ``core_clk`` input of ``u_hclk_mux`` off their nets. The tree builder would otherwise give the macros a tree of their own, with nothing to order them against their capture registers, and balance the test-mode mux input in the south-east corner with the root gates, which pulled the root buffer 450 um away from the gates. TritonCTS then builds an H-tree below each gate and one for the free branch, without dummy loads and without non-default rules (global routing had to drop those rules to relieve congestion).
+The tree is built in three steps. Before TritonCTS runs, ``flow/sky130/clock_detach.tcl`` takes the twelve SRAM clock pins and the ``core_clk`` input of ``u_hclk_mux`` off their nets. The tree builder would otherwise give the macros a tree of their own, with nothing to order them against their capture registers, and balance the test-mode mux input in the south-east corner with the root gates, which pulled the root buffer 450 um away from the gates. TritonCTS then builds an H-tree below each gate and one for the free branch, without dummy loads and without non-default rules (global routing had to drop those rules to relieve congestion). ``flow/sky130/clock_upper.tcl`` then keeps only TritonCTS's leaf buffers, each with its cluster of about 13 registers, and rebuilds everything above them to the delay budget below. One clkbuf_16 beside the gates drives the three gates' clock pins and the free branch's top buffer. Each gate drives one clkbuf_16 beside it, which drives eight region buffers (four for the shared gate), each region up to six spine buffers, and each spine up to 16 leaves. The free branch has regions of up to six leaves. The groups come from halving the loads at the median of the longer side, so they are about equal in size and compact. This replaces TritonCTS's two root buffers, its five H-tree levels below each gate and the six delay buffers that it put ahead of the free branch.
 
-After the tree, ``flow/sky130/clock_attach.tcl`` hangs each SRAM clock pin behind its own sky130_fd_sc_hd__clkbuf_4 beside the pin. The buffer is fed from the leaf net that reaches the macro's capture registers last: the ``read_data_q`` registers for ``clk1``, the ``port0_read_data_q`` registers for the calibration RAMs' ``clk0``, and the nearest register of the same branch for the banks' ``clk0``, which have no read-back. The macro's edge thus follows every capture register's by one buffer, which is what keeps the read data until the registers have sampled it (Memories, in the specification). The mux input, which clocks the fabric registers in test mode through the mux, the fabric gate and the fabric tree, hangs on the free-branch net from which their estimated arrival comes nearest the core registers' mean: the net's arrival, a chain of sky130_fd_sc_hd__clkbuf_16 from beside the net's driver to the mux with one every 450 um (0.3 ns each at ss), the mux (0.45 ns) and the fabric tree's latency below the mux, measured on ``hclk``. Until commit 30f9738 it hung on the nearest leaf of the free branch, and in run r4 the fabric registers came 3.2 ns after the core mean in shift mode. A free-branch register more than 450 um from the buffer that drives its clock gets the same kind of chain, from the free-branch net whose estimate comes nearest before the core mean, since the balancer can only add delay. This is the bridge's synchronizer ``u_bridge/u_request_sync/first_stage_q``, the one free-branch register in the east bay: the tree builder gave it a leaf at the west end of the free branch, and in run r6 its clock came last, 1,650 um from that leaf. ``flow/sky130/clock_trunk.tcl`` then cuts each gate's wire to its tree's first buffer into pieces of 450 um at most, with a sky130_fd_sc_hd__clkbuf_16 at each cut: in run r3 the shared gate drove 815 um alone, the routed wire took 3,436 um, mostly on met1 and met2, and the shared branch came 3 ns late at ss. It also puts a sky130_fd_sc_hd__clkbuf_16 beside the ``core_clk`` pin, so that the port's driving cell no longer drives the 1,037 um root wire. Once the flow has repaired timing, ``flow/sky130/clock_balance.tcl`` delays early branches. It puts one buffer ahead of the highest clock buffer whose whole branch is more than 0.3 ns earlier than the latest register, or moves early registers off a buffer that also drives later branches to a buffer of their own, placed at their centre and sized to their number, and repeats until no branch is a step early. The SRAM pins are left out of its target, since each hangs one buffer after its capture registers on purpose, and are hung again afterwards, because balancing may have delayed a capture register's branch. The pin repeater is left out of its walk: every branch lies below it, but the walk up from the leaves stops at the gates, so only the free branch would count there (trial t1 in runs/r6_tree_trials.rst delayed the whole tree by one step per pass).
+After the tree, ``flow/sky130/clock_attach.tcl`` hangs each SRAM clock pin behind its own sky130_fd_sc_hd__clkbuf_4 beside the pin. The buffer is fed from the leaf net that reaches the macro's capture registers last: the ``read_data_q`` registers for ``clk1``, the ``port0_read_data_q`` registers for the calibration RAMs' ``clk0``, and the nearest register of the same branch for the banks' ``clk0``, which have no read-back. The macro's edge thus follows every capture register's by one buffer, which is what keeps the read data until the registers have sampled it (Memories, in the specification). The mux input, which clocks the fabric registers in test mode through the mux, the fabric gate and the fabric tree, hangs on the free-branch net from which their estimated arrival comes nearest the core registers' mean: the net's arrival, a chain of sky130_fd_sc_hd__clkbuf_16 from beside the net's driver to the mux with one every 450 um (0.3 ns each at ss), the mux (0.45 ns) and the fabric tree's latency below the mux, measured on ``hclk``. Until commit 30f9738 it hung on the nearest leaf of the free branch, and in run r4 the fabric registers came 3.2 ns after the core mean in shift mode. A free-branch register more than 450 um from the buffer that drives its clock gets the same kind of chain, from the free-branch net whose estimate comes nearest before the core mean, since the balancer can only add delay. This is the bridge's synchronizer ``u_bridge/u_request_sync/first_stage_q``, the one free-branch register in the east bay: the tree builder gave it a leaf at the west end of the free branch, and in run r6 its clock came last, 1,650 um from that leaf. ``flow/sky130/clock_trunk.tcl`` then cuts each gate's wire to its tree's first buffer into pieces of 450 um at most, with a sky130_fd_sc_hd__clkbuf_16 at each cut: in run r3 the shared gate drove 815 um alone, the routed wire took 3,436 um, mostly on met1 and met2, and the shared branch came 3 ns late at ss. It also puts a sky130_fd_sc_hd__clkbuf_16 beside the ``core_clk`` pin, so that the port's driving cell no longer drives the 1,037 um root wire. Once the flow has repaired timing, ``flow/sky130/clock_balance.tcl`` delays early branches. It puts one buffer ahead of the highest clock buffer whose whole branch is more than 0.3 ns earlier than the latest register, or moves early registers off a buffer that also drives later branches to a buffer of their own, placed at their centre and sized to their number, and repeats until no branch is a step early. The SRAM pins are left out of its target, since each hangs one buffer after its capture registers on purpose, and are hung again afterwards, because balancing may have delayed a capture register's branch. The pin repeater and the root buffer beside the gates are left out of its walk: every branch lies below them, but the walk up from the leaves stops at the gates, so only the free branch would count there (trials t1 in runs/r6_tree_trials.rst and u2 in runs/r9_tree_trials.rst delayed the whole tree by one step per pass). With the rebuilt upper levels the gates' wires are a few micrometres long, so ``clock_trunk.tcl`` puts no repeater on them.
 
 ``make clock-check`` measures the result at each corner in a session of its own (``scripts/clock_arrivals.tcl``, ``scripts/clock_tree_check.py``). It takes every flip-flop and macro clock pin on ``core_clk``: insertion delay is the latest arrival, skew the spread of the latest arrivals. For the capture order it compares the macro pin's earliest arrival with each capture register's latest one, both counted from the last stage that their clock paths share, and asks for the register's library hold time plus the 50 ps hold uncertainty. The self-test ``make clock-check-selftest`` must fail on a bad arrival file.
 
-On the placement of run r5, with placement parasitics (trial t4, the tree of commit 1e46366):
+On the placement of run r5, with placement parasitics (trial t4, the tree of commit 1e46366, before the rebuild of the upper levels):
 
 .. list-table::
    :header-rows: 1
@@ -166,7 +166,58 @@ On the placement of run r5, with placement parasitics (trial t4, the tree of com
 
 Extracted parasitics give higher figures: run r5's tree read 4.99 and 0.62 ns at ss with placement parasitics and 5.25 and 0.93 ns with sign-off's SPEF (run r6), and this tree 5.02 and 0.79 ns with sign-off's SPEF (run r8), met at ff (1.83 and 0.30 ns). At ss the registers span 4.23 to 4.71 ns, and the SRAM clock pins, one clkbuf_4 behind their capture registers' leaf, set the latest arrival.
 
-The insertion delay misses its target by 1.5 ns at the slow corner. A trace of one lane register (run r4) shows where it goes: 0.48 ns from the port's clkbuf_8 driver across 1,000 um to the root buffer, 1.1 ns through two root buffers to the gate's clock pin, 0.79 ns in the gate, which drives 300 um to its tree's first buffer, and five buffer levels below it at 0.38 to 0.73 ns each. At the slow corner a sky130_fd_sc_hd__clkbuf_16 takes 0.23 ns with a light load and a sharp input, and 0.38 to 0.47 ns at the loads and slews of this tree. Reaching 3.5 ns needs fewer and lighter levels. The repeater at the port took only 0.07 ns off the root buffer's output, and repeaters at the far end of long leaf-level wires and larger leaf clusters did not shorten the latest path (trials t2 and t5 in runs/r6_tree_trials.rst). The balancing adds about 0.3 ns on top, since it only ever delays.
+The budget counts from the ``core_clk`` port to the latest sink at ss with placement parasitics, and adds up to about 3.2 ns, so that the 0.25 ns that extraction added in runs r6 and r8 still fits under 3.5 ns. The right-hand columns give the tree of commit 236574b on run r7's placement (trial u7):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Budget (ns)
+     - Sum (ns)
+     - Trial u7 (ns)
+     - Sum, u7 (ns)
+   * - Port driver (clkbuf_8 in the SDC) and pin repeater
+     - 0.45
+     - 0.45
+     - 0.49
+     - 0.49
+   * - Root wire and root buffer beside the gates
+     - 0.35
+     - 0.80
+     - 0.41
+     - 0.90
+   * - Gate (sdlclkp_4) with one load beside it
+     - 0.35
+     - 1.15
+     - 0.34
+     - 1.25
+   * - Gate buffer, 8 regions
+     - 0.45
+     - 1.60
+     - 0.82
+     - 2.06
+   * - Region, up to 6 spines
+     - 0.40
+     - 2.00
+     - 0.65
+     - 2.71
+   * - Spine, up to 16 leaves
+     - 0.40
+     - 2.40
+     - 0.67
+     - 3.38
+   * - Leaf, about 13 registers
+     - 0.45
+     - 2.85
+     - 0.50
+     - 3.88
+   * - SRAM hang buffer (clkbuf_4)
+     - 0.30
+     - 3.15
+     - 0.28
+     - 4.16
+
+The root, the gate and the leaf meet their budget, and the three stages between them miss it by 0.25 to 0.35 ns each, because their nets span the lane: the gate buffer's eight regions are spread over the 1,977 um width of the die. At the slow corner a clkbuf_16 takes 0.23 ns with a light load and a sharp input, and 0.4 ns at about 0.3 pF. Meeting the budget needs about half the wire on each of these nets, so more buffers in parallel at each level. The trials that led here (u1 to u8) are in runs/r9_tree_trials.rst. With TritonCTS's own upper levels the same placement read 4.78 ns (trial t4, runs/r6_tree_trials.rst).
 
 Scan
 ----
