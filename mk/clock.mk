@@ -49,3 +49,14 @@ clock-check-selftest:
 	@for item in insertion_slow skew_slow capture_order_slow read_fast; do \
 		grep -q "^FAIL $$item" $(CLOCK_OUT)/selftest.txt || { echo "missing FAIL $$item"; exit 1; }; done
 	@echo "clock-check-selftest: the check failed on the bad arrivals as it must"
+
+# SRAM read paths at ss on sign-off's parasitics: the worst path from each
+# macro read port, an estimate since the macro's Liberty is typical only
+.PHONY: sram-read
+SRAM_READ_SPEF ?=
+sram-read:
+	@mkdir -p $(CLOCK_OUT)
+	TCC_ODB=$(CLOCK_ODB) TCC_LIBS="$(CLOCK_LIB_slow) $(CLOCK_SRAM_LIB)" TCC_SDC=$(CLOCK_ROOT)/flow/sdc/tcc.sdc \
+		TCC_SPEF="$(SRAM_READ_SPEF)" openroad -no_init -threads 4 -exit $(CLOCK_ROOT)/scripts/sram_read.tcl \
+		> $(CLOCK_OUT)/sram_read.log 2>&1 || { tail -5 $(CLOCK_OUT)/sram_read.log; exit 1; }
+	@sed -n '/^macro clock pin/,$$p' $(CLOCK_OUT)/sram_read.log | tee $(CLOCK_OUT)/sram_read.txt

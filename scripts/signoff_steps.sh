@@ -42,6 +42,8 @@ sky130_group() {
         CLOCK_SPEF_slow="$(ls "$out"/tcc/parasitics/ss_*.spef 2>/dev/null | head -n 1)" \
         CLOCK_SPEF_fast="$(ls "$out"/tcc/parasitics/ff_*.spef 2>/dev/null | head -n 1)"
     step idle_power make idle-power
+    step sram_read make sram-read CLOCK_ODB="$base/6_final.odb" CLOCK_OUT="$out/clock_check" \
+        SRAM_READ_SPEF="$(ls "$out"/tcc/parasitics/ss_*.spef 2>/dev/null | head -n 1)"
 }
 
 # The IHP reference, which is synthesized only and so is judged by the early
