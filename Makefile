@@ -235,8 +235,10 @@ signoff: $(STAMPS)/gds.done
 	$(ROOT)/scripts/signoff_steps.sh
 
 # Project checks
+# CHECK_FLOORPLAN_ODB checks another database, e.g. the routed 6_final.odb
+CHECK_FLOORPLAN_ODB ?=
 check-floorplan:
-	$(PYTHON) $(ROOT)/scripts/check_floorplan.py --root $(ROOT) --results $(RESULTS)
+	$(PYTHON) $(ROOT)/scripts/check_floorplan.py --root $(ROOT) --results $(RESULTS) $(if $(CHECK_FLOORPLAN_ODB),--odb $(CHECK_FLOORPLAN_ODB))
 
 # The check must reject the bad case, on the mirrored macro and the layers at least
 check-floorplan-selftest: $(STAMPS)/kit.done

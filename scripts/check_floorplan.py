@@ -443,6 +443,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--root", default=os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
     parser.add_argument("--results", help="ORFS results folder of the run")
+    parser.add_argument("--odb", help="database to check instead of the latest placed one, e.g. 6_final.odb")
     parser.add_argument("--selftest", help="folder with a bad DEF fragment and settings; the check must fail on it")
     args = parser.parse_args()
 
@@ -456,7 +457,7 @@ def main():
             print(f"checking {args.selftest} (expected to fail)")
         else:
             settings = read_settings(os.path.join(args.root, "flow", "sky130", "config.mk"))
-            placed = latest(args.results, ["3_place.odb", "3_5_place_dp.odb", "3_4_place_resized.odb", "3_3_place_gp.odb"])
+            placed = args.odb or latest(args.results, ["3_place.odb", "3_5_place_dp.odb", "3_4_place_resized.odb", "3_3_place_gp.odb"])
             first = latest(args.results, ["2_floorplan.odb"])
             if placed is None:
                 check.item("database", False, f"no placed database in {args.results}")
