@@ -18,7 +18,7 @@ VIEWS_SESSION = TCC_ODB=$(VIEWS_RESULTS)/6_final.odb TCC_VIEWS=$(VIEWS_OUT) TCC_
 	TCC_CELLS_ff=$(VIEWS_CELLS)/sky130_fd_sc_hd__ff_n40C_1v95.lib TCC_RCX_ff=$(VIEWS_RCX)/rules.openrcx.sky130A.min.calibre \
 	openroad -no_init -threads $(NUM_CORES) -exit $(VIEWS_ROOT)/scripts/write_views.tcl
 
-# write_abstract_lef writes no ANTENNAGATEAREA or ANTENNADIFFAREA on the pins, and OpenROAD has no documented way to add them.
+# write_abstract_lef leaves out the pins' ANTENNAGATEAREA and ANTENNADIFFAREA, so write_views.tcl adds them to tcc.lef.
 VIEWS := tcc.gds tcc.lef tcc.v tcc_pg.v $(foreach mode,$(VIEWS_MODES),tcc_$(mode).sdc) \
 	$(foreach corner,$(VIEWS_CORNERS),tcc_$(corner).lib tcc_$(corner).spef)
 

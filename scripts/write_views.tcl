@@ -48,6 +48,81 @@ if {[info exists ::env(TCC_CORNER)]} {
     # Corner-independent views
     if {$corner eq [lindex $::env(TCC_CORNERS) 0]} {
         write_abstract_lef -bloat_occupied_layers $views/tcc.lef
+
+        # Pin antenna areas
+        # getDiffArea and getGateArea of odb fill a C++ vector that Tcl can't
+        # pass, so the cells' areas are read back from the LEF that odb writes.
+        foreach lib [[ord::get_db] getLibs] {
+            set library_lef $work/[$lib getName].lef
+            odb::write_macro_lef $lib $library_lef
+            set source [open $library_lef]
+            foreach line [split [read $source] "\n"] {
+                regexp {^\s*MACRO\s+(\S+)} $line -> macro
+                regexp {^\s*PIN\s+(\S+)} $line -> pin
+                if {[regexp {^\s*ANTENNA(GATE|DIFF)AREA\s+(\S+)} $line -> kind value]} {
+                    set area($kind,$macro/$pin) $value
+                }
+            }
+            close $source
+            file delete $library_lef
+        }
+
+        # Gate area on inputs, diffusion area on outputs
+        set antenna {}
+        foreach bterm [[ord::get_db_block] getBTerms] {
+            if {[$bterm getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set kind [string map {INPUT GATE OUTPUT DIFF} [$bterm getIoType]]
+            set terms {}
+            set net [$bterm getNet]
+            if {$net ne "NULL"} {
+                set terms [$net getITerms]
+            }
+            set sum 0.0
+            set found 0
+            set cells {}
+            foreach iterm $terms {
+                set mterm [$iterm getMTerm]
+                set cell [[$mterm getMaster] getName]/[$mterm getName]
+                lappend cells $cell
+                if {[info exists area($kind,$cell)]} {
+                    set sum [expr {$sum + $area($kind,$cell)}]
+                    incr found
+                }
+            }
+            if {$found} {
+                dict set antenna [$bterm getName] [format "ANTENNA%sAREA %.6f ;" $kind $sum]
+            } else {
+                puts "no antenna area for [$bterm getIoType] pin [$bterm getName], which connects to: [expr {[llength $cells] ? [join $cells] : "nothing"}]"
+            }
+        }
+
+        # Into each PIN ahead of its PORT
+        set source [open $views/tcc.lef]
+        set lines [split [read -nonewline $source] "\n"]
+        close $source
+        set written 0
+        set lef [open $views/tcc.lef w]
+        foreach line $lines {
+            regexp {^\s*PIN\s+(\S+)} $line -> pin
+            if {[regexp {^\s*PORT\M} $line] && [dict exists $antenna $pin]} {
+                puts $lef "    [dict get $antenna $pin]"
+                dict unset antenna $pin
+                incr written
+            }
+            puts $lef $line
+        }
+        close $lef
+        puts "antenna area on $written pins of tcc.lef"
+        if {!$written} {
+            puts stderr "write_views.tcl: no pin of tcc.lef has antenna area"
+            exit 1
+        }
+        if {[dict size $antenna]} {
+            puts stderr "write_views.tcl: no PIN in tcc.lef for [dict keys $antenna]"
+            exit 1
+        }
         write_verilog $views/tcc.v
         write_verilog -include_pwr_gnd $views/tcc_pg.v
     }
