@@ -53,6 +53,7 @@ ihp_group() {
     step ihp_port_check_selftest make ihp-port-check-selftest
     step clock_check_selftest make clock-check-selftest
     step idle_power_selftest make idle-power-selftest
+    step views_selftest make views-selftest
 }
 
 function_group &
@@ -64,7 +65,7 @@ wait
 cat "$results"
 passed=$(grep -c '^PASS' "$results")
 failed=$(grep -c '^FAIL' "$results")
-expected=12
+expected=13
 if [ $((passed + failed)) -ne $expected ]; then
     echo "only $((passed + failed)) of $expected steps ran"
     failed=$((failed + expected - passed - failed))
