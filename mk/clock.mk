@@ -7,8 +7,10 @@ CLOCK_ODB ?= $(CLOCK_ROOT)/build/tcc/results/sky130hd/tcc/base/6_final.odb
 CLOCK_OUT ?= $(CLOCK_ROOT)/build/clock_check
 # Parasitics: sign-off's extracted SPEF of each corner, or placement estimates
 CLOCK_SPEF_slow ?=
+CLOCK_SPEF_typ ?=
 CLOCK_SPEF_fast ?=
 CLOCK_LIB_slow := $(CLOCK_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib
+CLOCK_LIB_typ := $(CLOCK_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib
 CLOCK_LIB_fast := $(CLOCK_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 
 .PHONY: clock-check clock-check-selftest
@@ -20,10 +22,11 @@ CLOCK_REQUIRE_SPEF ?= 0
 
 clock-check:
 	@mkdir -p $(CLOCK_OUT)
-	@if [ "$(CLOCK_REQUIRE_SPEF)" = 1 ]; then for spef in "$(CLOCK_SPEF_slow)" "$(CLOCK_SPEF_fast)"; do \
+	@if [ "$(CLOCK_REQUIRE_SPEF)" = 1 ]; then for spef in "$(CLOCK_SPEF_slow)" "$(CLOCK_SPEF_typ)" "$(CLOCK_SPEF_fast)"; do \
 		test -s "$$spef" || { echo "clock-check: missing SPEF '$$spef'"; exit 1; }; done; fi
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 		case $$corner in slow) lib=$(CLOCK_LIB_slow); spef="$(CLOCK_SPEF_slow)";; \
+		typ) lib=$(CLOCK_LIB_typ); spef="$(CLOCK_SPEF_typ)";; \
 		fast) lib=$(CLOCK_LIB_fast); spef="$(CLOCK_SPEF_fast)";; esac; \
 		TCC_ODB=$(CLOCK_ODB) TCC_LIBS="$$lib $(CLOCK_SRAM_LIB)" TCC_SDC=$(CLOCK_ROOT)/flow/sdc/tcc.sdc \
 		TCC_SPEF="$$spef" TCC_RC_SCRIPT=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl TCC_CLOCK=core_clk \
@@ -33,6 +36,7 @@ clock-check:
 	done
 	python3 $(CLOCK_ROOT)/scripts/clock_tree_check.py \
 		--corner slow $(CLOCK_OUT)/arrivals_slow.txt \
+		--corner typ $(CLOCK_OUT)/arrivals_typ.txt \
 		--corner fast $(CLOCK_OUT)/arrivals_fast.txt | tee $(CLOCK_OUT)/clock_tree_check.txt
 
 # The check must fail on arrivals with a macro ahead of its capture

@@ -40,6 +40,7 @@ sky130_group() {
     verdict signoff_tcc signoff/tcc.toml --out "$out/tcc" ${SIGNOFF_ARGS:-}
     step clock_tree make clock-check CLOCK_REQUIRE_SPEF=1 CLOCK_ODB="$base/6_final.odb" CLOCK_OUT="$out/clock_check" \
         CLOCK_SPEF_slow="$(ls "$out"/tcc/parasitics/ss_*.spef 2>/dev/null | head -n 1)" \
+        CLOCK_SPEF_typ="$(ls "$out"/tcc/parasitics/tt_*.spef 2>/dev/null | head -n 1)" \
         CLOCK_SPEF_fast="$(ls "$out"/tcc/parasitics/ff_*.spef 2>/dev/null | head -n 1)"
     step idle_power make idle-power
     step sram_read make sram-read CLOCK_ODB="$base/6_final.odb" CLOCK_OUT="$out/clock_check" \
