@@ -41,12 +41,12 @@ The plan was reviewed against the requirements before design work, by working co
      - The lanes did not fit the central band: about 328,000 um2 of lane cells in 480,000 um2 (68%, 72% with scan flops) before taps, repair and the tree.
      - serious
      - Macro halos of about 10 um, capture and clear registers in the outer channels, region units allowed into the east bay, and a redesign before RTL freeze if the band exceeds about 65%. The flow sets the core area itself.
-     - placement runs p2 and p3: band 48.0% and 56.8%, east bay 62.1% and 59.8% (floorplan check). Routed in run r3: global route without overflow after the tree, but detailed routing, capped at five iterations, left 2,668 violations in the centre of the band and at its edges along the macro rows, with 5,471 antenna diodes added there. Run r4 (router uncapped, two post-route antenna rounds): 0 router violations, 0 DRC and LVS clean in sign-off, band and edges included. Run r5 (three rounds and the ECO): the same, and no net over the antenna ratio. Closed
+     - placement runs p2 and p3: band 48.0% and 56.8%, east bay 62.1% and 59.8% (floorplan check). Routed in run r3: global route without overflow after the tree, but detailed routing, capped at five iterations, left 2,668 violations in the centre of the band and at its edges along the macro rows, with 5,471 antenna diodes added there. Run r4 (router uncapped, two post-route antenna rounds): 0 router violations, 0 DRC and LVS clean in sign-off, band and edges included. Run r5 (three rounds and the ECO): the same, and no net over the antenna ratio. On run r9's routed database the central band holds 61.1% and the east bay 63.7% (cells, taps, tree, repair buffers and diodes, ``make check-floorplan`` on ``6_final.odb``), global routing had no overflow (met1 47.9%, met2 41.8%, met3 39.4%, met4 13.7%), and sign-off found 0 router, DRC and antenna violations. Closed
    * - 7
      - The half-cycle SRAM read rests on a 25 C figure. The kit's other 256x32 macro gives 5.9 to 7.8 ns at 100 C, which would leave -2 to -4 ns, and sign-off cannot see it.
      - serious
      - Capture registers at the ``dout1`` pins with no logic before them. The specification states the tolerated access (about 4.5 ns at ss) and lists the risk.
-     - every timing run reports the path's slack as an estimate (+3.12 ns in p2, +4.48 ns in p3, in run r3 with extracted parasitics +4.24 ns on the read port and +3.34 ns on the calibration read-back, in run r4 +4.30 and +4.09 ns, in run r5 +4.33 and +2.98 ns). Open as a risk of the macro
+     - every timing run reports the path's slack as an estimate (+3.12 ns in p2, +4.48 ns in p3, in run r3 with extracted parasitics +4.24 ns on the read port and +3.34 ns on the calibration read-back, in run r4 +4.30 and +4.09 ns, in run r5 +4.33 and +2.98 ns, in run r9 +4.12 and +4.05 ns with ``make sram-read``, a sign-off step since commit 00b82f9). Open as a risk of the macro
    * - 8
      - A five-bin window cannot make the local-maximum test, which needs H at b-3 to b+3.
      - minor
@@ -71,7 +71,7 @@ The plan was reviewed against the requirements before design work, by working co
      - SRAM read data can vanish before the capture register samples it. With the edge at the macro's read clock at 3.0 ns and at the capture register at 3.5 ns, the macro drops the data 0.5 ns early. Static timing checks hold against the previous edge and reports about 6 ns of slack.
      - serious
      - The clock tree delivers the edge to the capture registers before the macro's clock pin, by at least hold time plus variation at both corners, and a script of our own measures the difference on the routed database.
-     - ``make clock-check`` (``scripts/clock_tree_check.py``). The SRAM clock pins are hung on their capture registers' latest leaf after the tree (``flow/sky130/clock_attach.tcl``). Run r3 at the clock tree: met with +0.46 ns at ss and +0.08 ns at ff (placement parasitics); the stock tree (trial c1) had the macros on a tree of their own. Run r3 with extracted parasitics: +0.185 ns at ss, -0.026 ns at ff on ``u_lane1/u_bank1_ram``; run r4 with extracted parasitics: +0.584 ns at ss and +0.122 ns at ff, met; run r5: +0.460 ns at ss and +0.069 ns at ff, met; run r7 the same; run r8 (tree of commit 1e46366): +0.464 ns at ss and +0.071 ns at ff, met
+     - ``make clock-check`` (``scripts/clock_tree_check.py``). The SRAM clock pins are hung on their capture registers' latest leaf after the tree (``flow/sky130/clock_attach.tcl``). Run r3 at the clock tree: met with +0.46 ns at ss and +0.08 ns at ff (placement parasitics); the stock tree (trial c1) had the macros on a tree of their own. Run r3 with extracted parasitics: +0.185 ns at ss, -0.026 ns at ff on ``u_lane1/u_bank1_ram``; run r4 with extracted parasitics: +0.584 ns at ss and +0.122 ns at ff, met; run r5: +0.460 ns at ss and +0.069 ns at ff, met; run r7 the same; run r8 (tree of commit 1e46366): +0.464 ns at ss and +0.071 ns at ff, met; run r9 (upper levels rebuilt, commit 236574b): +0.530 ns at ss, +0.196 ns at tt and +0.089 ns at ff, met
    * - 13
      - A search stall just after a bank swap lost the last hits of the crossing: the search had read bin 0 before the last write, froze, and the next crossing's sums pushed the pending sum out of the three-deep bypass.
      - serious

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run of the sky130 flow that decided something. Timing is the flow's own figure at ss_100C_1v60 (setup) and both corners (hold), before extraction, except in rows that name sign-off. Area is the standard-cell area with taps and buffers. Records of each run are beside this table. ``runs/signoff.csv`` is generated: ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``) writes it, and the committed copy holds the figures of run r7 (the same as run r6's).
+One row per run of the sky130 flow that decided something. Timing is the flow's own figure at ss_100C_1v60 (setup) and both corners (hold), before extraction, except in rows that name sign-off. Area is the standard-cell area with taps and buffers. Records of each run are beside this table. ``runs/signoff.csv`` is generated: ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``) writes it, and the committed copy holds the figures of run r9.
 
 .. list-table::
    :header-rows: 1
@@ -166,3 +166,33 @@ One row per run of the sky130 flow that decided something. Timing is the flow's 
      - 0 router, 0 DRC; 1 antenna net after the second ECO
      - 716,483
      - r8_tree.rst
+   * - e10
+     - 40cf6d9
+     - ECO, finishing and sign-off at 9d5953a on run r8's routed database: hold search and antenna rounds; SIGNOFF FAIL on a stale pending row, a killed coverage compile and the record
+     - +0.626 (sign-off, func, ss)
+     - 0
+     - +0.121 (ff)
+     - not run
+     - 0 router, 0 DRC, 0 antenna
+     - not read
+     - e10_eco_trial.rst
+   * - u1 to u8
+     - 40cf6d9
+     - clock-tree trials to ``4_1_cts`` on run r8's placement; u7 is commit 236574b
+     - u7: +0.92
+     - not read
+     - u7: +0.15
+     - not run
+     - not run
+     - not read
+     - r9_tree_trials.rst
+   * - r9
+     - 40cf6d9
+     - ``make signoff`` in one start from a clean checkout at 860d26a: SIGNOFF PASS; the own clock-tree check fails at ss (4.451 / 0.893 ns)
+     - +1.094 (sign-off, func, ss)
+     - 0
+     - +0.037 (shift, ff)
+     - 0 at global route
+     - 0 router, 0 DRC, 0 antenna
+     - 716,625
+     - r9_release.rst

@@ -9,11 +9,11 @@ tcc,core_area_um2,2.60877e+06
 tcc,die_area_um2,2.67894e+06
 tcc,excepted_endpoints,9588
 tcc,exceptions,16
-tcc,hold_slack_ns,0.106659
+tcc,hold_slack_ns,0.036984
 tcc,max_delays_ns,82.475
 tcc,period_ns,12.475
-tcc,power_mw,152.47
-tcc,setup_slack_ns,0.570012
+tcc,power_mw,151.42
+tcc,setup_slack_ns,1.0939
 tcc,synth_cells,59372
 tcc,timed_endpoints,76608
-tcc,wire_length_um,2.85744e+06
+tcc,wire_length_um,2.84891e+06
