@@ -131,7 +131,49 @@ Clock tree
 
 .. image:: images/r9_clocks.png
 
-With placement parasitics the same tree read 4.163 and 0.621 ns in trial u7, so extraction added 0.29 ns to the insertion delay and 0.27 ns to the skew (run r8: 0.24 and 0.28 ns). The latest sink is again an SRAM clock pin, 0.28 ns behind its capture registers' leaf. The earliest is a free-branch register, which the balancer had not yet delayed when its six passes ran out. Both targets stay in ``signoff/pending`` with these figures, after the three attempts of ``runs/r9_tree_trials.rst``.
+Stage by stage along the path to the latest sink, against the budget of the floorplan document (Clocks), as arrival at each stage's output including the wire to the next (ns, ss, late derate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Budget
+     - Trial u7, placement parasitics
+     - Run r9, sign-off's SPEF
+   * - Port driver and pin repeater
+     - 0.45
+     - 0.52
+     - 0.50
+   * - Root buffer beside the gates
+     - 0.80
+     - 0.90
+     - 0.88
+   * - Gate
+     - 1.15
+     - 1.25
+     - 1.22
+   * - Gate buffer
+     - 1.60
+     - 2.06
+     - 2.12
+   * - Region
+     - 2.00
+     - 2.71
+     - 2.81
+   * - Spine
+     - 2.40
+     - 3.38
+     - 3.60
+   * - Leaf (``clkbuf_leaf_380_lane1_clk``)
+     - 2.85
+     - 3.88
+     - 4.16
+   * - SRAM hang buffer, ``u_lane1/u_bank1_ram/u_macro/clk1``
+     - 3.15
+     - 4.16
+     - 4.45
+
+Against the estimate, extraction added 0.09 ns in the gate buffer's stage, 0.04 ns in the region's, 0.12 ns in the spine's and 0.06 ns in the leaf's, and nothing above the gate. With placement parasitics the same tree read 4.163 and 0.621 ns in trial u7, so extraction added 0.29 ns to the insertion delay and 0.27 ns to the skew (run r8: 0.24 and 0.28 ns). The latest sink is again an SRAM clock pin, 0.28 ns behind its capture registers' leaf. The earliest is a free-branch register, which the balancer had not yet delayed when its six passes ran out. Both targets stay in ``signoff/pending`` with these figures, after the three attempts of ``runs/r9_tree_trials.rst``.
 
 Release check
 -------------
