@@ -2,37 +2,52 @@
 
 The time-histogram cluster concentrator (TCC) of our timing-layer front-end ASIC, ported from IHP SG13G2 to sky130 as a second source. It takes hits from 512 channels on two lanes, fills a time histogram per region for every accepted crossing, finds up to four peaks per region, builds a cluster around each peak and sends the eight highest-energy clusters of each crossing to the link formatter. The sky130 block runs at 80.16 MHz on sky130_fd_sc_hd with six sky130_sram_1kbyte_1rw1r_32x256_8 macros, and the same RTL above the per-kit wrappers is synthesized on IHP SG13G2 as the reference.
 
-![Run r7, routed](runs/images/r6_routing.png)
+![Run r9, routed](runs/images/r9_routing_small.png)
 
-Run r7 after detailed routing, the ECO and finishing (ORFS's final routing picture, reduced, from run r6, whose placement, tree and routing run r7 rebuilt with the same sha1 at commit 8371b7f): the six SRAMs in pink, the central band with lane 0 above lane 1, the shared logic and the AHB side in the east bay. The router finished with no violations, and so did the ECO's. Run r8's layout is in its record.
+Run r9 after detailed routing, the ECO and finishing (ORFS's final routing picture, reduced): the six SRAMs in pink, the central band with lane 0 above lane 1, and the shared logic and the AHB side in the east bay. Run r9 is `make signoff` in one start from a clean checkout of commit 860d26a.
 
-**Status: SIGNOFF PASS** (`signoff run signoff/tcc.toml`, 29 passed) in run r7, which ran `make signoff` in one start from a clean checkout of commit 8371b7f. Every mode and corner meets setup and hold, with zero router, DRC, LVS, antenna, slew and capacitance violations. Not met: the specification's core clock insertion delay (3.5 ns) and skew (0.6 ns) at ss, which the project's own clock-tree check measures (run r7: 5.247 and 0.927 ns). Run r8 carried the tree of commit 1e46366, which hangs the bridge's lone free-branch synchronizer on a repeated chain and puts a repeater beside the clock pin, through routing and sign-off from run r7's placement: the clock figures fell to 5.023 and 0.793 ns, and its sign-off failed electrical on one SRAM output pin (55 fF against 27.56 fF). Commit ce5ce36 makes the ECO buffer such pins. Its rerun on run r8's routed database buffered three SRAM outputs and electrical passed, but antenna failed on one net that the ECO's three antenna rounds left (`net5280`, met2, ratio 613 against 400), so the flow at the head of the repository has not yet been signed off as a whole. The open items below list both.
+**Status: not signed off.** The sign-off command gives **SIGNOFF PASS** (`signoff run signoff/tcc.toml`, 29 passed) in run r9: every mode and corner meets setup and hold, with zero router, DRC, LVS, antenna, slew and capacitance violations. The project's own clock-tree check fails at the slow corner: the core clock's insertion delay is 4.451 ns against 3.5 ns and its skew 0.893 ns against 0.6 ns, with extracted parasitics (met at tt and ff). Three attempts at the tree are recorded in `runs/r9_tree_trials.rst`, and both figures stand in `signoff/pending`.
 
 ## Targets and results
 
+Every figure below comes from run r9 unless the row says otherwise. Its record is `runs/r9_release.rst`.
+
 | Target (specification) | Result | Source |
 |---|---|---|
-| Core clock 80.16 MHz (12.475 ns), setup at ss, 1.60 V, 100 C with OCV and 0.37 ns uncertainty | func: +0.570 ns at ss (worst `hit0_valid` to `u_lane0/u_input_buffer/word[18]`), +3.566 ns at tt, +4.630 ns at ff; shift: +21.74 ns at ss. Met | sign-off, run r7 |
-| Fabric clock 50 MHz, 0.6 ns uncertainty | included in the figures above | sign-off, run r7 |
-| Hold at ss and ff, 50 ps uncertainty | func and shift: +0.474 ns at ss, +0.203 ns at tt, +0.107 ns at ff (worst `u_lane1/u_input_buffer/word[10]` to `u_lane1/u_time_correction/stage0_word_q[10]`). Met; run r5's one shift-mode miss on the bridge request synchronizer (-0.161 ns at tt) has a delay cell from the ECO | sign-off, run r7 |
-| Half-cycle SRAM read path | +4.33 ns (read port, worst of the six macros) and +2.98 ns (calibration read-back, port 0 of `u_lane1/u_cal_ram`) at ss with sign-off's extracted parasitics; an estimate, since the SRAM Liberty is typical only | OpenSTA on run r5's final database (runs record, run r5) |
-| SRAM read data held until captured (capture registers clocked ahead of the macro) | met: 0.460 ns to spare at ss and 0.069 ns at ff, extracted parasitics | `make clock-check`, run r7 |
-| One accepted crossing of up to 512 hits every 256 cycles | `bench_crossing_cycles` = 256 | sign-off, run r7 |
-| About 36,000 cells, `PEAKS` 2 to 6 | 33,130 / 37,412 / 42,031 standard cells at `PEAKS` = 2 / 4 / 6 with ABC's delay mapping, `PEAKS` = 4 nearest. The layout mapping, whose adders use carry lookahead, gives 52,167 / 59,372 / 65,712, about 1.6 times as many. Run r7's layout netlist has 59,372 standard cells, 67,328 placed with the tree, repair and ECO | `make peaks-count` at this commit, not a run; sign-off, run r7 |
-| Starting utilization 45%, outline 1.5 : 1 | 658,144 um2 of standard cells at the floorplan stage gives a core of 1,977.5 x 1,319.2 um (aspect 1.499) at 44.6%; 716,625 um2 of cells at the end | floorplan document (Outline); sign-off, run r7 |
-| Band density at placement about 65% at most | central band 56.8%, east bay 59.8% (cells and taps) | `make check-floorplan`, run p3 |
-| Core clock skew 0.6 ns, insertion delay 3.5 ns | run r7: skew 0.927 ns at ss and 0.339 ns at ff, insertion 5.247 ns at ss and 1.903 ns at ff, with extracted parasitics; run r8 (tree of 1e46366): 0.793 and 0.297 ns, 5.023 and 1.826 ns. **Not met** at ss | `make clock-check`, runs r7 and r8 |
-| Signals on met1 to met4, power on met4 and met5 | global route without overflow (met1 48%, met2 42%, met3 40%, met4 14%); detailed route: no violations after 13 iterations and three antenna rounds (run r5's routing, rebuilt in run r7); the ECO routed its changes to zero; sign-off: 0 router violations, 0 DRC, LVS clean, no net over the antenna ratio. Met | runs r5 and r6, sign-off |
-| Idle standard-cell power at most 15% of full load | 4.423 mW over the workload's idle window against 103.797 mW at full load: 4.3% (macros apart, at 5 mW each) | `make idle-power`, run r7 |
-| Static IR drop 3% per rail, 5 mW per SRAM | 0.04% at 152.5 mW, fed over the met5 straps, which the block takes as its pins | sign-off, run r7 |
-| Sign-off (`signoff run signoff/tcc.toml`) | run r7, `make signoff` in one start from a clean checkout: SIGNOFF PASS, 29 passed (frozen, rebuilt, levels, faults and record not applicable). Run r8: SIGNOFF FAIL, 28 passed, electrical failed on `u_lane1/u_cal_ram/u_macro/dout0[11]` (55 fF against 27.56 fF); with the ECO of ce5ce36, which buffers it, SIGNOFF FAIL, 28 passed, antenna failed on one net (ratio 613 against 400) | runs r7 and r8 |
-| Scan: 8 chains, own shift simulation on the final netlist | 8 chains shift their length, and the database matches the stitch report | `make scan-shift`, run r7 |
-| No control output unknown after reset (Icarus) | every control output known after reset | `make reset-x-netlist`, run r7 |
-| IHP port check: no negative slack at slow, 1.08 V, 125 C before layout | +5.36 ns (core_clk), +8.12 ns (hclk); 64,439 standard cells against 59,372 on sky130, six SRAM macros apart in both; early sign-off passes | `make ihp-port-check`, `make ihp-early`, run r7 |
-| Testbench coverage 90% of lines and branches | 99.62% lines, 99.00% branches | sign-off, run r7 |
-| Mutants | 27 of 30 caught, 19 of 20 control mutants; survivors examined in the verification document (Mutants) | sign-off, run r7 |
+| Core clock 80.16 MHz (12.475 ns), setup at ss, 1.60 V, 100 C with OCV and 0.37 ns uncertainty | func: +1.094 ns at ss (worst `u_lane0/u_histogram/u_bin_buffer/count_q[1]` to `u_lane0/u_input_buffer/hit_ready`), +3.850 ns at tt, +4.833 ns at ff; shift: +22.82 ns at ss. Met | sign-off |
+| Fabric clock 50 MHz, 0.6 ns uncertainty | included in the figures above | sign-off |
+| Hold at ss and ff, 50 ps uncertainty | func: +0.426 ns at ss, +0.184 ns at tt, +0.092 ns at ff; shift: worst +0.037 ns at ff (`ahb_hsel` to `u_ahb_slave/state_q[0]`). Met; the ECO's hold search put one delay cell in front of `u_ahb_slave/state_q[1]` (shift, 0.030 ns before it) | sign-off; `runs/r9_paths.txt` |
+| Half-cycle SRAM read path | +4.118 ns (read port, worst of the six macros, `u_lane1/u_bank0_ram`) and +4.054 ns (calibration read-back, port 0 of `u_lane0/u_cal_ram`) at ss with sign-off's extracted parasitics; an estimate, since the SRAM Liberty is typical only | `make sram-read` |
+| SRAM read data held until captured (capture registers clocked ahead of the macro) | met: 0.530 ns to spare at ss, 0.196 ns at tt and 0.089 ns at ff, extracted parasitics | `make clock-check` |
+| One accepted crossing of up to 512 hits every 256 cycles | `bench_crossing_cycles` = 256 | sign-off |
+| About 36,000 cells, `PEAKS` 2 to 6 | 33,130 / 37,412 / 42,031 standard cells at `PEAKS` = 2 / 4 / 6 with ABC's delay mapping, `PEAKS` = 4 nearest. The layout mapping, whose adders use carry lookahead, gives 52,167 / 59,372 / 65,712, about 1.6 times as many. Run r9's layout netlist has 59,372 standard cells, 67,551 placed with the tree, repair and ECO | `make peaks-count` at commit 40cf6d9's RTL, not a run; sign-off |
+| Starting utilization 45%, outline 1.5 : 1 | 658,144 um2 of standard cells at the floorplan stage gives a core of 1,977.5 x 1,319.2 um (aspect 1.499) at 44.6%; die 1,997.78 x 1,340.96 um (2,678,943 um2, the locked limit is 2,679,000 um2); 716,625 um2 of cells at the end | floorplan document (Outline); sign-off |
+| Band density at placement about 65% at most | central band 56.4%, east bay 60.2% at placement (cells and taps); on the routed database 61.1% and 63.7%, with the tree, repair buffers and diodes | `make check-floorplan`, on `3_place.odb` and on `6_final.odb` (`CHECK_FLOORPLAN_ODB`) |
+| Core clock skew 0.6 ns, insertion delay 3.5 ns | insertion 4.451 ns at ss, 2.479 ns at tt, 1.601 ns at ff; skew 0.893, 0.507 and 0.325 ns, extracted parasitics. **Not met** at ss (run r8: 5.023 and 0.793 ns; run r7: 5.247 and 0.927 ns) | `make clock-check` |
+| Signals on met1 to met4, power on met4 and met5 | global route without overflow (met1 47.9%, met2 41.8%, met3 39.4%, met4 13.7%); detailed route: no violations after 22 iterations and two antenna rounds; the ECO routed its changes to zero in one attempt; sign-off: 0 router violations, 0 DRC, LVS clean, no net over the antenna ratio. Met | run r9 logs, sign-off |
+| Idle standard-cell power at most 15% of full load | 4.620 mW over the workload's idle window against 102.750 mW at full load: 4.5% (macros apart) | `make idle-power` |
+| Static IR drop 3% per rail, 5 mW per SRAM | VDD 0.388% (6.98 mV), VSS 0.380% (6.85 mV) at 151.4 mW, each met5 strap fed only at its west and east end (`signoff/power_sources.toml`) | sign-off |
+| Sign-off (`signoff run signoff/tcc.toml`) | SIGNOFF PASS, 29 passed (frozen, rebuilt, levels, faults and record not applicable) | sign-off |
+| Scan: 8 chains, own shift simulation on the final netlist | 8 chains shift their length, and the database matches the stitch report | `make scan-shift` |
+| No control output unknown after reset (Icarus) | every control output known after reset | `make reset-x-netlist` |
+| IHP port check: no negative slack at slow, 1.08 V, 125 C before layout | +5.36 ns (core_clk), +8.12 ns (hclk); 64,439 standard cells against 59,372 on sky130, six SRAM macros apart in both; early sign-off passes | `make ihp-port-check`, `make ihp-early` |
+| Testbench coverage 90% of lines and branches | 99.62% lines, 99.00% branches | sign-off |
+| Mutants | 27 of 30 caught, 19 of 20 control mutants; survivors examined in the verification document (Mutants) | sign-off |
 
-Every figure names the run that made it. Runs and their records are in `runs/`.
+## Release 1.0
+
+Release 1.0 is commit 860d26a, and its release run is run r9: `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in one start from a clean checkout of that commit, 2 h 12 min. The commits after it change documents, run records, the reasons in `signoff/pending` and `runs/signoff.csv`, which the release run wrote, and nothing that the flow or the checks read otherwise.
+
+| Check | Verdict in run r9, as printed |
+|---|---|
+| `signoff run signoff/tcc.toml --record` (inside `make signoff`) | `SIGNOFF PASS tcc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` |
+| `signoff run signoff/tcc.toml --release --out build/signoff_release`, run in the same clone after `make signoff` | `SIGNOFF PASS tcc: 30 passed; not applicable: frozen, rebuilt, levels, faults` |
+| Own steps of `make signoff` | 9 passed, 1 failed (`clock_tree`) |
+| IHP port check | `IHP PORT CHECK PASS` |
+
+The views of the release are the ones that `make views` wrote in run r9 (Building and testing). The integration notes in `doc/` describe run r9's database.
+
+Closed in this release: setup and hold in both modes at ss, tt and ff, the physical checks, antennas after the ECO (which now routes in one attempt), the IR drop with the straps fed at their ends, the hand-off views with antenna data on the pins, the planned size, and CI within 20 minutes. Open: the core clock's insertion delay and skew at ss, which the project's own check measures, stand in `signoff/pending` after three documented attempts. **The block is therefore not signed off**, although the sign-off command passes. The other open items are listed below.
 
 ## Building and testing
 
@@ -46,9 +61,22 @@ The whole layout and its sign-off are built by
 
     make signoff
 
-which runs the flow from synthesis to GDS (`make place`, `cts`, `global-route`, `route`, `eco`, `gds` on the way; `eco` repairs slew and capacitance on the routed database, with parasitics extracted from its wires, puts delay cells in front of the register pins whose hold slack it finds under 0.05 ns at ss, tt or ff in either mode on the database it is given, routes the changed nets again and repairs antennas until none is left), then `signoff run signoff/tcc.toml` in both modes, the IHP reference's early run, and the project's own checks: the scan shift simulation through every chain on the final database, the four-state reset simulation on the final netlist, the idle power ratio, the clock tree check, the floorplan check, the IHP port check, and the hand-off views (`make views`: GDS, LEF, Liberty and SPEF per corner, netlist, SDC). It prints one line per step into `build/signoff/results.txt`. Stages are saved under `build/` and rerun only when the content of their inputs changes, at a fixed `NUM_CORES` of 8. In run r7, one start from a clean checkout, the whole of `make signoff` took 3 h 47 min on this machine with another run beside it: 2 h 40 min to the end of detailed routing (1 h 58 min of it in detailed routing), the ECO 24 minutes, finishing 3 minutes and the sign-off steps 41 minutes.
+which runs the flow from synthesis to GDS (`make place`, `cts`, `global-route`, `route`, `eco`, `gds` on the way; `eco` repairs slew and capacitance on the routed database, with parasitics extracted from its wires, puts delay cells in front of the register pins whose hold slack it finds under 0.05 ns at ss, tt or ff in either mode on the database it is given, routes the changed nets again and repairs antennas until none is left), then `signoff run signoff/tcc.toml` in both modes, the IHP reference's early run, and the project's own checks: the scan shift simulation through every chain on the final database, the four-state reset simulation on the final netlist, the idle power ratio, the clock tree check at ss, tt and ff, the SRAM read paths (`make sram-read`), the floorplan check, the IHP port check, and the hand-off views. It prints one line per step into `build/signoff/results.txt`. Stages are saved under `build/` and rerun only when the content of their inputs changes, at a fixed `NUM_CORES` of 8. In run r9, one start from a clean checkout, the whole of `make signoff` took 2 h 12 min on this machine: 16 minutes to detailed placement, 3 for the tree, 7 for global routing, 1 h 5 min in detailed routing, 13 for the ECO, 2 for finishing and 26 for the sign-off steps.
 
-Other targets: `make peaks-count`, `make floorplan-size`, `make check-floorplan`, `make reset-x-rtl`, `make reset-x-netlist`, `make scan-shift`, `make clock-check`, `make idle-power`, `make lane-hold-selftest`, `make ihp-synth`, `make ihp-port-check`.
+`make views` writes the hand-off views into `build/views/` from the final database, one OpenROAD session a corner and a mode. Run r9 wrote all of them:
+
+| View | Files |
+|---|---|
+| GDS with the flow's filler cells (no metal fill) | `tcc.gds` |
+| LEF: size, pins with their layers, obstructions, ANTENNAGATEAREA or ANTENNADIFFAREA on 220 of 242 signal pins | `tcc.lef` |
+| Liberty, the block's port timing with its routed parasitics | `tcc_ss.lib`, `tcc_tt.lib`, `tcc_ff.lib` |
+| Verilog netlist, and the netlist with power pins for chip LVS | `tcc.v`, `tcc_pg.v` |
+| SPEF, one per corner | `tcc_ss.spef`, `tcc_tt.spef`, `tcc_ff.spef` |
+| SDC, one per mode | `tcc_func.sdc`, `tcc_shift.sdc` |
+
+The 22 pins without antenna data are the 21 `cluster_data` outputs that tie cells drive and the unread input `ahb_htrans[0]`; the session's log names them. The integration notes in `doc/` give what chip integration needs besides the views.
+
+Other targets: `make peaks-count`, `make floorplan-size`, `make check-floorplan` (`CHECK_FLOORPLAN_ODB` for another database), `make sram-read`, `make power-sources`, `make views-selftest`, `make reset-x-rtl`, `make reset-x-netlist`, `make scan-shift`, `make clock-check`, `make idle-power`, `make lane-hold-selftest`, `make ihp-synth`, `make ihp-port-check`.
 
 Required tools, all used where they are installed:
 
@@ -75,13 +103,11 @@ The RTL is frozen at commit b6c741b (specification, RTL freeze). A later change 
 
 ## Open items
 
-Every failing check of runs r7 and r8 and what we know of its cause; the open ones stand in `signoff/pending`.
+What run r9 left open and what we know of its cause. The project's own misses stand in `signoff/pending`.
 
-- Core clock at ss (`make clock-check`, the project's own check): insertion delay and skew over 3.5 ns and 0.6 ns with extracted parasitics (run r8: 5.023 and 0.793 ns; run r7: 5.247 and 0.927 ns; met at ff). Run r8's tree removed run r7's latest register, the bridge synchronizer on a leaf 1,650 um away, so the registers now span 4.23 to 4.71 ns. The SRAM clock pins hang one clkbuf_4 behind their capture registers' leaf on purpose and set the latest arrival. The delay itself is in the structure: 0.9 ns from the west-edge pin to the root buffer's output, 0.6 ns in the gate and five tree levels and a leaf below it (floorplan document, Clocks; clock-tree trials t1 to t5 in `runs/r6_tree_trials.rst`). A 3.5 ns tree needs fewer and lighter levels than TritonCTS builds around these macros.
-- Antenna after the ECO (run r8 at ce5ce36, pending row `tcc:antenna`): `net5280` on met2 at `u_lane1/u_histogram/_2747_/A2`, ratio 613 against 400. The ECO rerouted the net and its three antenna rounds left it; OpenROAD's own check named the same net. The ECO needs a diode or a layer change for a net that its rounds leave, before the head of the repository can be signed off again.
-- The flow's SDC holds `test_mode` at 0, so the nets of the test-mode reset bypass are constant to the resizer, which passes over them at placement and global routing; only the ECO repairs them, with `test_mode` free. The earlier stages should do the same.
-- The ECO's routing stops on DRT-1231 (no access point) at a flip-flop's reset pin that it did not change, and the stage runs again with that cell's wires destroyed: once in runs r5 to r7 (`u_registers/threshold_written_q[3]`, `u_lane0/u_region_unit/u_peak_slots/boundary_energy[5]`), twice in run r8 (`u_lane1/u_histogram/u_bin_buffer/entry_q[12]`, then `u_lane0/u_region_unit/u_peak_slots/slot_energy[22]`), about 8 minutes each. The stage allows three attempts. Why these pins lose their access point is not known.
-- The ECO's hold list (`flow/sky130/eco_hold_pins.txt`) names a pin of this placement; another placement can need another entry.
-- IR drop is fed over all met5 straps, which the block takes as its pins; real feed points (`power.sources`) would give a larger figure.
-- The outline (core 1,977.54 x 1,319.20 um) should join the locked limits with the RTL freeze.
-- The SRAM read path figure comes from run r5's database; it was not read again on runs r7 and r8.
+- Core clock at ss (`make clock-check`): insertion delay 4.451 ns against 3.5 ns and skew 0.893 ns against 0.6 ns, extracted parasitics; met at tt (2.479 and 0.507 ns) and ff. Commit 236574b rebuilt the tree's upper levels to the delay budget of the floorplan document (Clocks), which took 0.57 ns off run r8's insertion delay. The root, the gate and the leaves now meet their budget, but the three stages between the gate and the leaves take 0.65 to 0.82 ns each at ss against about 0.4 ns, because each of their nets spans a lane of the die's width. The SRAM clock pins, one clkbuf_4 behind their capture registers' leaf on purpose, set the latest arrival (4.451 ns), and the earliest sink, a free-branch register at 3.558 ns, had not been delayed when the balancer's six passes ran out. Three attempts are recorded (`runs/r9_tree_trials.rst`); the next step is more buffers in parallel at each middle level, so that each net carries about half today's wire.
+- Shift-mode hold at ff has +0.037 ns at `ahb_hsel` to `u_ahb_slave/state_q[0]`, an input port, which the ECO's search (0.05 ns margin, on the database before the ECO) did not reach. It passes, with little to spare.
+- The SRAM read figures rest on the macro's typical-only Liberty view (the design review, finding 7).
+- The Liberty views' clock tree path for `core_clk` (2.35 ns at ss, run r9) is below the clock check's arrivals, and the two have not been reconciled (integration notes, What was not checked).
+- The GDS has no metal fill, and sign-off did not check density.
+- `make views` lists 22 signal pins without antenna data (tie-driven outputs and an unread input).
