@@ -173,7 +173,7 @@ Stage by stage along the path to the latest sink, against the budget of the floo
      - 4.16
      - 4.45
 
-Against the estimate, extraction added 0.09 ns in the gate buffer's stage, 0.04 ns in the region's, 0.12 ns in the spine's and 0.06 ns in the leaf's, and nothing above the gate. With placement parasitics the same tree read 4.163 and 0.621 ns in trial u7, so extraction added 0.29 ns to the insertion delay and 0.27 ns to the skew (run r8: 0.24 and 0.28 ns). The latest sink is again an SRAM clock pin, 0.28 ns behind its capture registers' leaf. The earliest is a free-branch register, which the balancer had not yet delayed when its six passes ran out. Both targets stay in ``signoff/pending`` with these figures, after the three attempts of ``runs/r9_tree_trials.rst``.
+Against the estimate, extraction added 0.09 ns in the gate buffer's stage, 0.04 ns in the region's, 0.12 ns in the spine's and 0.06 ns in the leaf's, and nothing above the gate. With placement parasitics the same tree read 4.163 and 0.621 ns in trial u7, so extraction added 0.29 ns to the insertion delay and 0.27 ns to the skew (run r8: 0.24 and 0.28 ns). The latest sink is again an SRAM clock pin, 0.28 ns behind its capture registers' leaf. The earliest is a free-branch register within the balancer's 0.30 ns threshold of the latest register leaf. Trial u9 (``runs/r9_tree_trials.rst``) let the balancer run twelve passes on this run's placement: it converged after nine, and the skew stayed the same. Both targets stay in ``signoff/pending`` with these figures, after the three attempts of ``runs/r9_tree_trials.rst``.
 
 Release check
 -------------

@@ -105,7 +105,7 @@ The RTL is frozen at commit b6c741b (specification, RTL freeze). A later change 
 
 What run r9 left open and what we know of its cause. The project's own misses stand in `signoff/pending`.
 
-- Core clock at ss (`make clock-check`): insertion delay 4.451 ns against 3.5 ns and skew 0.893 ns against 0.6 ns, extracted parasitics; met at tt (2.479 and 0.507 ns) and ff. Commit 236574b rebuilt the tree's upper levels to the delay budget of the floorplan document (Clocks), which took 0.57 ns off run r8's insertion delay. The root, the gate and the leaves now meet their budget, but the three stages between the gate and the leaves take 0.65 to 0.82 ns each at ss against about 0.4 ns, because each of their nets spans a lane of the die's width. The SRAM clock pins, one clkbuf_4 behind their capture registers' leaf on purpose, set the latest arrival (4.451 ns), and the earliest sink, a free-branch register at 3.558 ns, had not been delayed when the balancer's six passes ran out. Three attempts are recorded (`runs/r9_tree_trials.rst`); the next step is more buffers in parallel at each middle level, so that each net carries about half today's wire.
+- Core clock at ss (`make clock-check`): insertion delay 4.451 ns against 3.5 ns and skew 0.893 ns against 0.6 ns, extracted parasitics; met at tt (2.479 and 0.507 ns) and ff. Commit 236574b rebuilt the tree's upper levels to the delay budget of the floorplan document (Clocks), which took 0.57 ns off run r8's insertion delay. The root, the gate and the leaves now meet their budget, but the three stages between the gate and the leaves take 0.65 to 0.82 ns each at ss against about 0.4 ns, because each of their nets spans a lane of the die's width. The SRAM clock pins, one clkbuf_4 behind their capture registers' leaf on purpose, set the latest arrival (4.451 ns), and the earliest sink, a free-branch register at 3.558 ns, lies within the balancer's 0.30 ns threshold of the latest register leaf, so the skew counts the threshold and the SRAM pins' 0.28 ns together (trial u9: letting the balancer converge left the skew unchanged). Three attempts are recorded (`runs/r9_tree_trials.rst`); the next step is more buffers in parallel at each middle level, so that each net carries about half today's wire.
 - Shift-mode hold at ff has +0.037 ns at `ahb_hsel` to `u_ahb_slave/state_q[0]`, an input port, which the ECO's search (0.05 ns margin, on the database before the ECO) did not reach. It passes, with little to spare.
 - The SRAM read figures rest on the macro's typical-only Liberty view (the design review, finding 7).
 - The Liberty views' clock tree path for `core_clk` (2.35 ns at ss, run r9) is below the clock check's arrivals, and the two have not been reconciled (integration notes, What was not checked).
