@@ -157,10 +157,10 @@ What limits it
 
 At 4.16 ns with placement parasitics the tree still misses 3.5 ns by 0.66 ns, and skew sits at the limit. The registers span 3.54 to 3.88 ns; the SRAM pins, one clkbuf_4 after their capture registers' leaf, set both figures. The ``u_bridge`` and ``u_registers`` flops of the free branch stay at 3.54 ns because they lie within the balancer's threshold (0.30 ns) of the latest register leaf; the SRAM pins come 0.28 ns after that leaf, and the skew counts both. The balancer had not converged after its six passes (nine branches still delayed in the last one), but that is not the cause: in trial u9 (below) twelve passes converged and the skew did not change. Meeting the budget needs the three middle stages at about 0.4 ns each, which means nets of about half today's wire, and so more of them in parallel at each level rather than fewer levels. These figures are placement estimates; run r9 carries u7 through routing and sign-off.
 
-Trial u9
---------
+Trials u9 and u10
+-----------------
 
-After run r9, trial u9 ran the clock-tree stage of commit 3d41c98 on run r9's own placement with twelve balancing passes instead of six (in a clone, not committed). The balancer converged after nine passes (no branch delayed in the ninth), and the figures with placement parasitics stayed where run r9's own tree stage put them:
+After run r9, trials u9 and u10 ran the clock-tree stage of commit 3d41c98 on run r9's own placement with twelve balancing passes instead of six (in a clone, not committed). The balancer converged after nine passes (no branch delayed in the ninth), and the figures with placement parasitics stayed where run r9's own tree stage put them:
 
 .. list-table::
    :header-rows: 1
@@ -178,5 +178,7 @@ After run r9, trial u9 ran the clock-tree stage of commit 3d41c98 on run r9's ow
      - 0.581
      - 169
 
-So the skew is set by the threshold and the SRAM hang, not by the passes. A balancer that aims at the latest SRAM pin minus the skew limit, rather than at the latest register, should pull the early registers up without adding to the insertion delay; it has not been tried.
+So the skew is set by the threshold and the SRAM hang, not by the passes.
+
+Trial u10 lowered the threshold to 0.17 ns with twelve passes, so that the registers would end within the skew limit of the SRAM pins. A balancing step (a clkbuf_4, 0.21 to 0.25 ns at ss) is then longer than the threshold, and branches were pushed past the latest one: the balancer's latest sink climbed in every pass after the eighth (4.396, 4.453, 4.505, 4.579 ns), it put in 1,687 buffers, and the tree read 5.022 ns and 0.654 ns at ss. A lower threshold needs a finer step than a clkbuf_4, for example a smaller delay cell, and has not been tried with one.
 
