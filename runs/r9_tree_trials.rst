@@ -160,7 +160,7 @@ At 4.16 ns with placement parasitics the tree still misses 3.5 ns by 0.66 ns, an
 Trials u9 and u10
 -----------------
 
-After run r9, trials u9 and u10 ran the clock-tree stage of commit 3d41c98 on run r9's own placement with twelve balancing passes instead of six (in a clone, not committed). The balancer converged after nine passes (no branch delayed in the ninth), and the figures with placement parasitics stayed where run r9's own tree stage put them:
+After run r9, trials u9 and u10 ran the clock-tree stage of commit 3d41c98 on run r9's own placement, with their changes in a clone and not committed. Trial u9 allowed twelve balancing passes instead of six. The balancer converged after nine passes (no branch delayed in the ninth), and the figures with placement parasitics stayed where run r9's own tree stage put them:
 
 .. list-table::
    :header-rows: 1
