@@ -41,7 +41,12 @@ source $::env(TCC_HOOKS)/supplies.tcl
 # rule. In run r9 the
 # lane1 top net took 682 um of met1 and came 0.18 ns later with extraction
 # than estimated.
-if {![info exists ::env(TCC_CLOCK_NDR)] || $::env(TCC_CLOCK_NDR)} {
+# The rule is off unless TCC_CLOCK_NDR=1: in run r11, with the rule on, 53
+# clock nets were open in sign-off's routing and LVS checks and 116 shapes on
+# the rule's nets were under the minimum area, while the router reported no
+# violation. The cause was not found in that run; the rule stays off until a
+# routed trial with it passes sign-off's routing check.
+if {[info exists ::env(TCC_CLOCK_NDR)] && $::env(TCC_CLOCK_NDR)} {
     set block [ord::get_db_block]
     if {[$block findNonDefaultRule clock_upper] eq "NULL"} {
         create_ndr -name clock_upper -width {met3 0.6 met4 0.6} -spacing {met3 0.6 met4 0.6}
