@@ -166,7 +166,7 @@ The rebuilt upper levels of the clock tree, the fine balancing step and the new 
      - The global router can drop the non-default rule from a congested net (GRT-0273), and with the spines the rule took about three tracks on 360 nets.
      - should fix
      - The rule is on the nets into the upper buffers only (124 nets in trial w7). Dropped nets are counted from the global-route log in the run record.
-     - trial w7: two nets dropped, no overflow; run r11: 117 nets, none dropped (no GRT-0273), no overflow
+     - trial w7: two nets dropped, no overflow; run r11: 117 nets, none dropped (no GRT-0273), no overflow, but 53 clock nets open at sign-off; the rule is off since commit c62de7f (run r12 without it)
    * - 29
      - Nothing checks the tree again after legalization and hold repair.
      - note

@@ -244,7 +244,7 @@ The budget counts from the ``core_clk`` port to the latest sink at ss with place
 
 The region, spine and leaf stages meet their budget. The gate and the top stage miss it by 0.2 and 0.1 ns: the gate drives eight top buffers, and a top net must still cross about an eighth of the lane and the distance from the centre. The latest sink of trial w9 also has a balancing step in its path, since the balancer only adds delay and this branch was early before the fine step. The tree-stage figure is therefore 3.63 ns and not 3.2 ns. The trials are in runs/r10_tree_trials.rst, and the earlier tree's (u1 to u10) in runs/r9_tree_trials.rst.
 
-The nets into the upper buffers, from the pin repeater to the spines' inputs, get a non-default rule of double width and spacing on met3 and met4 (``flow/sky130/global_route.tcl``, 124 nets in trial w7). In run r9 the lane 1 top net took 682 um of met1, and extraction made that branch 0.28 ns later than the estimate. With the rule on the spines' own nets as well (360 nets), global routing did not converge, so the spines and leaves keep the default rule. The global router may still drop the rule from a congested net (GRT-0273), which it did for two nets in trial w7.
+The nets into the upper buffers, from the pin repeater to the spines' inputs, can get a non-default rule of double width and spacing on met3 and met4 (``flow/sky130/global_route.tcl``, 124 nets in trial w7, 117 in run r11). In run r9 the lane 1 top net took 682 um of met1, and extraction made that branch 0.28 ns later than the estimate. With the rule on the spines' own nets as well (360 nets), global routing did not converge, so the spines and leaves keep the default rule. The global router may still drop the rule from a congested net (GRT-0273), which it did for two nets in trial w7. The rule is off unless ``TCC_CLOCK_NDR=1`` is set (commit c62de7f): in run r11, the only routed run with it, 53 clock nets were open in sign-off's routing and LVS checks and 116 shapes on the rule's nets were under the minimum area, while the router reported no violation, and the cause was not found. The rule bought little: at global route, run r11's tree read 3.658 ns of insertion and 0.508 ns of skew at ss with the rule, and run r12's, the same tree without it, 3.665 and 0.505 ns (``make clock-check CLOCK_RC=global_routing``).
 
 Scan
 ----
