@@ -9,6 +9,11 @@
 utl::set_metrics_stage "eco__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
+# ORFS's stage scripts each set the platform's dont-use list; a script of
+# our own must do it too. Without it, run r12's repair put a
+# sky130_fd_sc_hd__probec_p_8 (wire7270), a probe cell with its own met5
+# shape, on a long wire, and finishing stopped on PSM-0069 (VDD not connected).
+set_dont_use $::env(DONT_USE_CELLS)
 source $::env(TCC_HOOKS)/padding.tcl
 set ::clock_tree_built 1
 read_sdc $::env(TCC_SDC_FILE)
