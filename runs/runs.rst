@@ -226,3 +226,23 @@ One row per run of the sky130 flow that decided something. Timing is the flow's 
      - 0 router violations reported; sign-off: 53 opens, 116 min-area shapes
      - not read
      - r11_release.rst
+   * - n12
+     - 40cf6d9
+     - trial of commit c62de7f with the upper clock nets' rule on (``TCC_CLOCK_NDR=1``, six threads) beside run r12, to find run r11's opens; stopped in detailed routing to give run r12 the cores, so it shows nothing
+     - not read
+     - not read
+     - not read
+     - 0 at global route (117 nets on the rule)
+     - not run to the end
+     - not read
+     - r12_release.rst (Machine load)
+   * - r12
+     - 40cf6d9
+     - ``make signoff`` in one start from a clean checkout of c62de7f (the rule off): routed and the ECO clean, stopped in finishing on PSM-0069 at a probe cell that the ECO's repair had used (fix 0a89530, not run); no sign-off
+     - not read
+     - not read
+     - ECO search: -0.314 (shift, ss), 45 endpoints; func none
+     - 0 at global route
+     - 0 router violations after detailed route (1 h 59 min) and after the ECO; no antenna net
+     - not read
+     - r12_release.rst

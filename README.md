@@ -8,7 +8,7 @@ Run r9 after detailed routing, the ECO and finishing (ORFS's final routing pictu
 
 **Status: not signed off.** Release 1.0 (run r9) gives **SIGNOFF PASS** (`signoff run signoff/tcc.toml`, 29 passed): every mode and corner meets setup and hold, with zero router, DRC, LVS, antenna, slew and capacitance violations. The project's own clock-tree check fails at the slow corner: the core clock's insertion delay is 4.451 ns against 3.5 ns and its skew 0.893 ns against 0.6 ns, with extracted parasitics (met at tt and ff). Both figures stand in `signoff/pending`.
 
-**Release 1.1 was not made.** Its release run, run r11 (`make signoff` in one start from a clean checkout of commit 6cf8ab8, with the new clock tree), gave **SIGNOFF FAIL**: 53 clock nets, among them the upper clock nets routed with the double-width, double-spacing rule, are open after detailed routing, although the router reported no violation. Routing, DRC (met3 and met4 minimum area on those nets), LVS, parasitics, slack, clocks and electrical fail from that one cause (`runs/r11_release.rst`). Before detailed routing the new tree read 3.635 ns of insertion and 0.524 ns of skew at ss with placement parasitics and 3.658 / 0.508 ns with the router's parasitics (`make clock-check CLOCK_RC=global_routing`), so it would still have missed 3.5 ns. The figures below stay those of run r9.
+**Release 1.1 was not made.** Its first release run, run r11 (`make signoff` in one start from a clean checkout of commit 6cf8ab8, with the new clock tree), gave **SIGNOFF FAIL**: 53 clock nets, among them the upper clock nets routed with the double-width, double-spacing rule, were open after detailed routing, although the router reported no violation (`runs/r11_release.rst`). Commit c62de7f turns the rule off. The second, run r12 (`make signoff` in one start from a clean checkout of c62de7f), routed to zero violations and passed the ECO without antenna nets, but stopped in finishing before sign-off: the ECO's repair had used a probe cell that the platform's dont-use list bars, and the supply check found it unconnected (PSM-0069, `runs/r12_release.rst`). Commit 0a89530 fixes the ECO and has not been run. Before detailed routing the new tree read 3.635 ns of insertion and 0.524 ns of skew at ss with placement parasitics and 3.665 / 0.505 ns with the router's parasitics in run r12 (`make clock-check CLOCK_RC=global_routing`; 3.658 / 0.508 ns with the rule in run r11), so its insertion delay misses 3.5 ns by at least 0.17 ns before extraction. The figures below stay those of run r9.
 
 ## Targets and results
 
@@ -57,7 +57,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs four parallel groups: `signoff run signoff/tcc.toml --only lock,design,bench,mutants`; the lane-hold self-test of the testbench; the sky130 flow through global placement with the constraint, macro and supply checks, then `signoff run --early` on the placed database and the project's floorplan check with its self-test; and the IHP synthesis with `signoff run --early`, the port check, and the self-tests of the IHP port check, the clock-tree check, the idle-power check and the views check. CI's global placement is not timing-driven (`GPL_TIMING_DRIVEN=0`, passed by `scripts/ci_steps.sh`), unlike `make place`, because its checks concern constraints, macros, supplies and the floorplan, and timing-driven global placement alone took 23 minutes in run r8; the placed database of CI is therefore not the one that the layout is built from. A dry run of commit 860d26a in a clean clone with an empty HOME took 648 s (11 minutes), 13 steps passed, while run r9's placement shared the machine; CI's placement step, synthesis to global placement, took 134 s of it. It prints one line per step and a closing `N passed, N failed`.
+It runs four parallel groups: `signoff run signoff/tcc.toml --only lock,design,bench,mutants`; the lane-hold self-test of the testbench; the sky130 flow through global placement with the constraint, macro and supply checks, then `signoff run --early` on the placed database and the project's floorplan check with its self-test; and the IHP synthesis with `signoff run --early`, the port check, and the self-tests of the IHP port check, the clock-tree check, the idle-power check and the views check. CI's global placement is not timing-driven (`GPL_TIMING_DRIVEN=0`, passed by `scripts/ci_steps.sh`), unlike `make place`, because its checks concern constraints, macros, supplies and the floorplan, and timing-driven global placement alone took 23 minutes in run r8; the placed database of CI is therefore not the one that the layout is built from. A dry run of commit 860d26a in a clean clone with an empty HOME took 648 s (11 minutes), 13 steps passed, while run r9's placement shared the machine; CI's placement step, synthesis to global placement, took 134 s of it. The last dry run, of commit 27ed4d1, passed 13 steps in 1,197 s (20 minutes) while run r12's detailed routing shared the machine; the testbench step printed 1,198 s, the longest. It prints one line per step and a closing `N passed, N failed`.
 
 The whole layout and its sign-off are built by
 
@@ -107,8 +107,9 @@ The RTL is frozen at commit b6c741b (specification, RTL freeze). A later change 
 
 What runs r9 and r11 left open and what we know of its cause. The project's own misses stand in `signoff/pending`.
 
-- Run r11 (release 1.1 candidate, `runs/r11_release.rst`): 53 clock nets open after detailed routing with the double-width, double-spacing rule on the upper clock nets; the router's count showed none. Cause not yet found; the next step is one open net's wires against its guides, and a routing trial without the rule (`TCC_CLOCK_NDR=0`). Until then release 1.0 stands.
-- The ECO now counts hold delay cells per corner (commits a5cf20b and 6cf8ab8); run r11 put one cell in front of each of 51 pins, but its sign-off figures do not show whether they were enough, because of the open clock nets.
+- Run r11 (release 1.1 candidate, `runs/r11_release.rst`): 53 clock nets open after detailed routing with the double-width, double-spacing rule on the upper clock nets; the router's count showed none. The cause was not found (a trial with the rule, n12, was stopped before routing to free the machine for run r12); the rule is off unless `TCC_CLOCK_NDR=1` (commit c62de7f).
+- Run r12 (release 1.1 candidate, `runs/r12_release.rst`): stopped in finishing on PSM-0069 at a `probec_p_8` that the ECO's repair used; commit 0a89530 sets the dont-use list in the ECO and has not been run. Release 1.0 stands.
+- The ECO now counts hold delay cells per corner (commits a5cf20b and 6cf8ab8); run r11 put one cell in front of each of 51 pins and run r12 in front of each of 45 shift-mode pins (worst -0.314 ns at ss, -0.199 ns at ff), but no sign-off shows yet whether they were enough.
 
 - Core clock at ss (`make clock-check`): insertion delay 4.451 ns against 3.5 ns and skew 0.893 ns against 0.6 ns, extracted parasitics; met at tt (2.479 and 0.507 ns) and ff. Commit 236574b rebuilt the tree's upper levels to the delay budget of the floorplan document (Clocks), which took 0.57 ns off run r8's insertion delay. The root, the gate and the leaves now meet their budget, but the three stages between the gate and the leaves take 0.65 to 0.82 ns each at ss against about 0.4 ns, because each of their nets spans a lane of the die's width. The SRAM clock pins, one clkbuf_4 behind their capture registers' leaf on purpose, set the latest arrival (4.451 ns), and the earliest sink, a free-branch register at 3.558 ns, lies within the balancer's 0.30 ns threshold of the latest register leaf, so the skew counts the threshold and the SRAM pins' 0.28 ns together (trial u9: letting the balancer converge left the skew unchanged). Three attempts are recorded (`runs/r9_tree_trials.rst`); the next step is more buffers in parallel at each middle level, so that each net carries about half today's wire.
 - Shift-mode hold at ff has +0.037 ns at `ahb_hsel` to `u_ahb_slave/state_q[0]`, an input port, which the ECO's search (0.05 ns margin, on the database before the ECO) did not reach. It passes, with little to spare.
