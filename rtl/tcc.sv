@@ -286,6 +286,7 @@ module tcc #(
         .core_clk            (core_clk),
         .core_rst_n          (core_reset_n),
         .core_sync_reset     (core_sync_reset),
+        .fabric_reset_status (core_reset_status),
         .register_start      (register_start),
         .register_address    (register_address),
         .register_write      (register_write),

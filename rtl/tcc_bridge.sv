@@ -5,7 +5,10 @@
 // values on a rising request, performs the access and acknowledges it, unless the
 // request fell meanwhile (a fabric reset), in which case it finishes without an
 // acknowledge. Each side starts only after seeing the other side's line low, so an old
-// acknowledge never completes a new transfer.
+// acknowledge never completes a new transfer. After a core reset the core side takes a
+// request only once the core reset status, as the AHB slave sees it, has been high and
+// has cleared again: by then the slave has answered every transfer that it held at the
+// reset with ERROR, and the fabric side has dropped the request of each.
 
 module tcc_bridge (
     input  logic        fabric_clk,
@@ -21,6 +24,7 @@ module tcc_bridge (
     input  logic        core_clk,
     input  logic        core_rst_n,
     input  logic        core_sync_reset,
+    input  logic        fabric_reset_status,
     output logic        register_start,
     output logic [11:2] register_address,
     output logic        register_write,
@@ -48,6 +52,9 @@ module tcc_bridge (
 
     logic         request_synced;
     logic         request_low_seen_q;
+    logic         status_synced;
+    logic         status_seen_q;
+    logic         fabric_caught_up;
     core_state_t  core_state_q;
     logic         acknowledge_q;
     logic [11:2]  core_address_q;
@@ -134,6 +141,20 @@ module tcc_bridge (
         .q     (request_synced)
     );
 
+    // The slave's core reset status, brought into the core domain
+    tcc_sync u_status_sync (
+        .clk   (core_clk),
+        .rst_n (core_rst_n),
+        .d     (fabric_reset_status),
+        .q     (status_synced)
+    );
+
+    // The status only sets while the core domain is in reset, and it stays high for at
+    // least two fabric edges after the synchronous core reset has gone, so the core side
+    // always sees it high after its own reset. A request that rises before it has cleared
+    // belongs to a transfer that the slave aborts.
+    assign fabric_caught_up = status_seen_q && !status_synced;
+
     assign core_begin = core_state_q == CORE_IDLE && request_low_seen_q && request_synced;
     assign core_finish = (core_state_q == CORE_ISSUE || core_state_q == CORE_WAIT) && register_done;
 
@@ -141,9 +162,13 @@ module tcc_bridge (
         if (core_sync_reset) begin
             core_state_q <= CORE_IDLE;
             request_low_seen_q <= 1'b0;
+            status_seen_q <= 1'b0;
             acknowledge_q <= 1'b0;
         end else begin
-            if (!request_synced) begin
+            if (status_synced) begin
+                status_seen_q <= 1'b1;
+            end
+            if (!request_synced && fabric_caught_up) begin
                 request_low_seen_q <= 1'b1;
             end else if (core_begin) begin
                 request_low_seen_q <= 1'b0;

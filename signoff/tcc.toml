@@ -60,6 +60,11 @@ from = ["u_bridge.acknowledge_q", "u_bridge.request_q"]
 reason = "the bridge's request and acknowledge toggles, each through a two-flop tcc_sync into the other domain"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_control.status_q"]
+reason = "the core reset status as the AHB slave sees it, through a two-flop tcc_sync into the bridge's core side, which takes no request after a core reset until it has seen the status set and clear"
+
+[[crossing]]
 scheme = "reset"
 from = ["hresetn"]
 to = ["u_reset_control.u_fabric_sync.first_stage_q", "u_reset_control.u_fabric_sync.q"]

@@ -83,10 +83,19 @@ set_max_delay -ignore_clock_latency $fabric_period -from [get_clocks core_clk] -
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
 # Raw resets
-# Each reset is asserted asynchronously and reaches only its synchronizer,
-# so it is bounded by one period of its own domain and has no hold
+# core_rst_n is asserted and released asynchronously and reaches only its
+# synchronizer, so it is bounded by one core period and has no hold
 # requirement.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
-set_max_delay -ignore_clock_latency $fabric_period -from [get_ports hresetn]
-set_false_path -hold -from [get_ports hresetn]
+
+# hresetn is asserted asynchronously and released synchronously to hclk,
+# within 30% of the period after the edge (integration notes, Resets). Through
+# one gate it holds ahb_hreadyout low while the fabric synchronizer releases,
+# so that path is an hclk path between this input budget and the output
+# budget, for setup and hold. At the synchronizer its release is timed for
+# recovery only: the synchronizer takes a release at any phase.
+set reset_budget [expr {0.3 * $fabric_period}]
+set_input_delay {*}$fabric_outside -max $reset_budget [get_ports hresetn]
+set_input_delay {*}$fabric_outside -min 0.0 [get_ports hresetn]
+set_false_path -hold -from [get_ports hresetn] -to [all_registers]
