@@ -139,7 +139,8 @@ ci-place-check:
 	TCC_ROOT=$(ROOT) TCC_KIT=$(KIT) TCC_SDC_FILE=$(SDC) TCC_ODB=$(RESULTS)/3_3_place_gp.odb \
 		$(OPENROAD) $(HOOKS)/ci_checks.tcl 2>&1 | tee $(LOGS)/3_9_ci_checks.log
 
-# The gate must reject constraints with an unknown port and a missing clock
+# The gate must reject constraints with an unknown port and a missing clock,
+# and constraints that cut hresetn's path to ahb_hreadyout from hclk
 .PHONY: ci-place-selftest
 ci-place-selftest: $(STAMPS)/global_place.done
 	@mkdir -p $(LOGS)
@@ -149,7 +150,13 @@ ci-place-selftest: $(STAMPS)/global_place.done
 	@grep -E "^(PASS|FAIL)" $(LOGS)/3_9_ci_checks_selftest.log
 	@for item in sdc_matches unconstrained_endpoints; do \
 		grep -q "^FAIL $$item" $(LOGS)/3_9_ci_checks_selftest.log || { echo "missing FAIL $$item"; exit 1; }; done
-	@echo "ci-place-selftest: the gate failed on the bad SDC as it must"
+	@if TCC_ROOT=$(ROOT) TCC_KIT=$(KIT) TCC_SDC_FILE=$(ROOT)/tests/cases/ci_checks_reset_bad.sdc \
+		TCC_ODB=$(RESULTS)/3_3_place_gp.odb $(OPENROAD) $(HOOKS)/ci_checks.tcl > $(LOGS)/3_9_ci_checks_reset_selftest.log 2>&1; then \
+		echo "ci_checks.tcl passed hresetn cut from hclk"; exit 1; fi
+	@grep -E "^(PASS|FAIL)" $(LOGS)/3_9_ci_checks_reset_selftest.log
+	@for item in hresetn_release_max hresetn_release_min; do \
+		grep -q "^FAIL $$item" $(LOGS)/3_9_ci_checks_reset_selftest.log || { echo "missing FAIL $$item"; exit 1; }; done
+	@echo "ci-place-selftest: the gate failed on both bad SDCs as it must"
 
 # Clock tree
 cts: $(STAMPS)/cts.done

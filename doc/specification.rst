@@ -145,7 +145,7 @@ Resets
 
 ``core_rst_n`` and ``hresetn`` are asserted asynchronously and released through a two-flop synchronizer in their own domain. Most core registers use the synchronized core reset directly. The registers that drive an SRAM input, the gate enable registers and the bridge's core side use a second, synchronous copy, delayed by two more flops. An asynchronous clear of a write enable or an address inside the macro's setup window could otherwise write a calibration word at the wrong address, and nothing restores the calibration after a reset. The gate enables reset to open, so the synchronously reset registers are clocked while the core is in reset.
 
-The core reset status reaches the fabric domain through a flop that is set asynchronously while the core is in reset and released by the core's synchronous reset, followed by two plain fabric flops. A short core reset is never missed, and the slave never sees the status change inside a clock edge's setup window. The core side's request synchronizer resets to one, and the core side ignores requests until it has seen the request low.
+The core reset status reaches the fabric domain through a flop that is set asynchronously while the core is in reset and released by the core's synchronous reset, followed by two plain fabric flops. A short core reset is never missed, and the slave never sees the status change inside a clock edge's setup window. The core side's request synchronizer resets to one, and the core side ignores requests until it has seen the request low. The status also returns to the core domain through a two-flop synchronizer, and after a core reset the core side takes a request only once it has seen the status set and clear again. By then the slave has answered every transfer that it held at the reset with ERROR and the fabric side has dropped its request, so no transfer answered with ERROR because of a core reset is performed after the reset.
 
 A fabric reset during an access lets the core side finish it. If the request falls before the acknowledge rises, the core side finishes without acknowledging. After its reset the slave raises no request until it has seen the acknowledge low for two cycles.
 
@@ -154,7 +154,7 @@ Test
 
 In test mode the clock mux ``u_hclk_mux`` (``tcc_clock_mux``, sky130_fd_sc_hd__mux2_2) gives the fabric domain ``core_clk``, the reset synchronizers are bypassed, and eight scan chains shift at 20 MHz. A chain stays within one clock domain and never ends on a synchronizer's first stage. The gates' test enable is ``scan_en``. The wrappers ``tcc_clock_gate``, ``tcc_clock_mux``, ``tcc_sync`` and ``tcc_sram_256x32`` have one file per kit under rtl/sky130 and rtl/ihp.
 
-The only clock-domain crossings are the bridge's request, acknowledge and held data, the core reset status seen by the slave, and the two raw resets. Each is bounded by ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``.
+The only clock-domain crossings are the bridge's request, acknowledge and held data, the core reset status seen by the slave and by the bridge's core side, and ``core_rst_n``. Each is bounded by ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``. ``hresetn`` is released synchronously to ``hclk`` and timed as an ``hclk`` input with a budget of 30% of the period, recovery only at its synchronizer.
 
 Floorplan
 ---------

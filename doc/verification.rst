@@ -102,6 +102,10 @@ Named cases
      - ``core_reset`` (ERROR during the reset, and the 4 ns pulses), ``registers``
    * - Core reset during a calibration write
      - ``core_reset``, four positions in the data phase, and eight positions in a write held by hits of its channel
+   * - Core reset pulse just after a register write's address phase
+     - ``core_reset``, 168 writes to ``THRESHOLD`` and ``CONTROL``, each with a pulse of 0.3, 0.8, 3 or 8 ns starting 0.2 to 10.2 ns after the address phase, at 24 phases of the core clock; the register must read its reset value afterwards, whatever the response
+   * - ``hresetn`` released synchronously to ``hclk``
+     - not a bench case: the constraint gate (``flow/sky130/ci_checks.tcl``, items ``hresetn_release_max`` and ``hresetn_release_min``) requires the path from ``hresetn`` to ``ahb_hreadyout`` to be an ``hclk`` path for setup and hold, and ``make ci-place-selftest`` shows it failing on constraints that bound ``hresetn`` by a maximum delay instead
    * - Calibration write under full load
      - ``skew``, and the write time check in every run
 

@@ -854,6 +854,37 @@
             read_register(cal_address(lane, address ^ (1 << bit_index)), data);
     endtask
 
+    // A register write whose address phase is followed, offset_ns later, by a core reset pulse
+    // of low_ns. The write starts phase_ns after a core clock edge, so that the sweep meets the
+    // core clock at every phase. A write that ends with ERROR must have no effect, and one that
+    // ends with OKAY was performed before the reset, so the register reads its reset value either
+    // way.
+    task automatic reset_pulse_after_address(bit [11:0] address, bit [31:0] word, bit [31:0] reset_value,
+                                             real phase_ns, real offset_ns, real low_ns, ref int error_count_out);
+        ahb_ops.delete();
+        ahb_queue(1'b1, address, word);
+        @(posedge core_clk);
+        #(phase_ns);
+        @(posedge hclk);
+        fork
+            ahb_execute();
+            begin
+                @(posedge hclk);
+                #(offset_ns);
+                core_reset(low_ns);
+            end
+        join
+        if (!ahb_ops[0].done)
+            fail($sformatf("write of %h with a core reset pulse %.1f ns after its address phase not answered",
+                           address, offset_ns));
+        if (ahb_ops[0].response)
+            error_count_out++;
+        repeat (10) @(posedge hclk);
+        expect_register(address, reset_value,
+                        $sformatf("register %h after a %.1f ns core reset pulse %.1f ns after a write's address phase (%s)",
+                                  address, low_ns, offset_ns, ahb_ops[0].response ? "ERROR" : "OKAY"));
+    endtask
+
     task automatic test_core_reset();
         bit [31:0] data;
         int start_crossing;
@@ -939,6 +970,24 @@
             reset_during_write(100 + delay_hclk, 32'hA5A5_0000 + delay_hclk, delay_hclk);
             check_registers_after_reset();
         end
+
+        // short pulses from the address phase of a register write to 10 ns after it, at every
+        // phase of the core clock
+        begin
+            int errors_seen;
+            real widths[4];
+
+            widths = '{0.3, 0.8, 3.0, 8.0};
+            errors_seen = 0;
+            for (int trial = 0; trial < 168; trial++)
+                reset_pulse_after_address(trial % 2 ? CONTROL_ADDRESS : THRESHOLD_ADDRESS,
+                                          trial % 2 ? 32'd1 : 32'h0000_0203, trial % 2 ? 32'd0 : 32'd100,
+                                          0.5 + real'((trial * 7) % 24) * 0.5, 0.2 + real'(trial % 21) * 0.5,
+                                          widths[(trial / 21) % 4], errors_seen);
+            $display("register writes with a core reset pulse after the address phase: %0d of 168 got ERROR",
+                     errors_seen);
+        end
+        wait_ready_rise();
 
         // resets while the searches run, with the clock gates free or held open
         search_delays = '{1, 2, 5, 12, 40, 100, 180, 250, 254, 257, 260, 263, 267, 275, 300, 420};

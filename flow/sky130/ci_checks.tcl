@@ -61,6 +61,23 @@ set other [regexp -all -line {^Warning: There (is|are) \d+} $log]
 verdict unconstrained_endpoints [expr {$endpoints == 0}] [expr {$endpoints < 0 ? "check_setup output not understood" : "$endpoints found"}]
 verdict check_setup [expr {$other == 0}] "$other other findings (clocks, loops)"
 
+# hresetn is released synchronously to hclk, and its path to ahb_hreadyout
+# must be timed as an hclk path for setup and hold: an output-delay check
+# captured by hclk, not a maximum delay or a false path.
+foreach kind {max min} {
+    set ends [find_timing_paths -from [get_ports hresetn] -to [get_ports ahb_hreadyout] -path_delay $kind]
+    set detail "no $kind path from hresetn to ahb_hreadyout"
+    set ok 0
+    if {[llength $ends]} {
+        set end [lindex $ends 0]
+        set clock [$end target_clk]
+        set clock_name [expr {$clock eq "NULL" ? "none" : [get_name $clock]}]
+        set ok [expr {[$end is_output_delay] && ![$end is_path_delay] && $clock_name eq "hclk"}]
+        set detail "$kind: captured by $clock_name, [expr {[$end is_path_delay] ? "a maximum delay" : [$end is_output_delay] ? "an output delay" : "another check"}], slack [format %.3f [expr {[$end slack] * 1e9}]] ns"
+    }
+    verdict hresetn_release_$kind $ok $detail
+}
+
 # Macros: fixed, inside the core, on the manufacturing grid, apart
 set core [$block getCoreArea]
 set grid [[ord::get_db_tech] getManufacturingGrid]
