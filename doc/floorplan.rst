@@ -142,7 +142,7 @@ The die's centre is at (998.89, 670.48).
 
 The tree is built in three steps. Before TritonCTS runs, ``flow/sky130/clock_detach.tcl`` takes the twelve SRAM clock pins and the ``core_clk`` input of ``u_hclk_mux`` off their nets. The tree builder would otherwise give the macros a tree of their own, with nothing to order them against their capture registers, and balance the test-mode mux input in the south-east corner with the root gates, which pulled the root buffer 450 um away from the gates. TritonCTS then builds an H-tree below each gate and one for the free branch, without dummy loads and without non-default rules. ``flow/sky130/clock_upper.tcl`` then keeps only TritonCTS's leaf buffers, each with its cluster of about 13 registers, and rebuilds everything above them. One clkbuf_16 beside the gates (``clkupper_root``) drives the three gates' clock pins and the free branch's top buffers. Below each gate there are three levels of clkbuf_16: top buffers beside the gate, region buffers and spine buffers, and the spines drive the leaves. Spines and regions come from halving their loads at the median of the longer side until the estimated load of the net, at 0.215 fF/um over a Steiner estimate plus 7.5 fF per clkbuf_16 input, is at most 130 fF (``TCC_CLOCK_NET_LOAD``). The buffer stands at the centre of its loads. At this load a clkbuf_16 gives about 0.25 ns of slew at ss and takes about 0.35 ns, close to its own delay. The top level cannot be bounded the same way, because a top net must reach from the gate to the end of the lane, which alone is about 900 um or 190 fF. The regions are therefore halved three times by position into at most eight groups, each with its own top buffer beside the gate (``TCC_TOP_DEPTH``). In run r9 one clkbuf_16 below each gate drove all of the lane's regions, 491 fF over 2,100 to 2,500 um of wire, with 0.74 ns of slew, and the region buffers behind it paid that slew again (0.70 and 0.66 ns). This replaces TritonCTS's two root buffers, its five H-tree levels below each gate and the six delay buffers that it put ahead of the free branch.
 
-After the tree, ``flow/sky130/clock_attach.tcl`` hangs each SRAM clock pin on the tree through a buffer beside the pin. The buffer is fed from the net that drives the leaf buffer of the macro's latest capture register, so the macro's edge and the register's share every stage above that leaf. The capture registers are the ``read_data_q`` registers for ``clk1`` and the ``port0_read_data_q`` registers for the calibration RAMs' ``clk0``. The buffer is the fastest of clkbuf_4, clkbuf_2, clkbuf_1 and the clock delay cells clkdlybuf4s15, 18, 25 and 50 that brings the edge to the macro at least 0.05 ns after the latest capture register at ss (``TCC_SRAM_LAG_NS``), which is what keeps the read data until the registers have sampled it (Memories, in the specification). The lag covers the capture registers that sit on other leaves, whose derated difference reached 0.05 ns at ff in trial w3. The banks' ``clk0`` have no read-back, and each follows the nearest register of its branch with no lag. Until this change the buffer was a clkbuf_4 behind the capture registers' leaf, so the macro pins were the latest sinks by 0.28 ns at ss and set both the insertion delay and most of the skew (run r9). If no buffer brings the edge late enough, the pin hangs behind the leaf as before, and the flow warns (FLW-0921). The mux input, which clocks the fabric registers in test mode through the mux, the fabric gate and the fabric tree, hangs on the free-branch net from which their estimated arrival comes nearest the core registers' mean: the net's arrival, a chain of sky130_fd_sc_hd__clkbuf_16 from beside the net's driver to the mux with one every 450 um (0.3 ns each at ss), the mux (0.45 ns) and the fabric tree's latency below the mux, measured on ``hclk``. Until commit 30f9738 it hung on the nearest leaf of the free branch, and in run r4 the fabric registers came 3.2 ns after the core mean in shift mode. A free-branch register more than 450 um from the buffer that drives its clock gets the same kind of chain, from the free-branch net whose estimate comes nearest before the core mean, since the balancer can only add delay. This is the bridge's synchronizer ``u_bridge/u_request_sync/first_stage_q``, the one free-branch register in the east bay: the tree builder gave it a leaf at the west end of the free branch, and in run r6 its clock came last, 1,650 um from that leaf. ``flow/sky130/clock_trunk.tcl`` then cuts each gate's wire to its tree's first buffer into pieces of 450 um at most, with a sky130_fd_sc_hd__clkbuf_16 at each cut: in run r3 the shared gate drove 815 um alone, the routed wire took 3,436 um, mostly on met1 and met2, and the shared branch came 3 ns late at ss. It also puts a sky130_fd_sc_hd__clkbuf_16 beside the ``core_clk`` pin, so that the port's driving cell no longer drives the 1,037 um root wire. Once the flow has repaired timing, ``flow/sky130/clock_balance.tcl`` delays early branches in two steps. The coarse step puts one clkbuf_8 ahead of the highest clock buffer whose whole branch is more than 0.3 ns earlier than the latest register, or moves early registers off a buffer that also drives later branches to a buffer of their own, placed at their centre and sized to their number, and repeats until no branch is a step early. An inserted buffer costs 0.24 to 0.28 ns at ss whatever its size, so this threshold cannot go lower (trial u10 ran away at 0.17 ns). The fine step then makes the leaf buffers of branches still early by more than 0.1 ns one size smaller per pass (clkbuf_16 to clkbuf_8 to clkbuf_4), which adds 0.02 to 0.15 ns with a leaf's load. A leaf that comes after the latest register, or whose slew then exceeds 0.22 ns at ss, is put back. Sign-off allows 150 ps of clock slew at tt, about 0.27 ns at ss. The SRAM pins are left out of its target, since each hangs one buffer after its capture registers on purpose, and are hung again afterwards, because balancing may have delayed a capture register's branch. The pin repeater and the root buffer beside the gates are left out of its walk: every branch lies below them, but the walk up from the leaves stops at the gates, so only the free branch would count there (trials t1 in runs/r6_tree_trials.rst and u2 in runs/r9_tree_trials.rst delayed the whole tree by one step per pass). With the rebuilt upper levels the gates' wires are a few micrometres long, so ``clock_trunk.tcl`` puts no repeater on them.
+After the tree, ``flow/sky130/clock_attach.tcl`` hangs each SRAM clock pin on the tree through a buffer beside the pin. The buffer is fed from the net that drives the leaf buffer of the macro's latest capture register, so the macro's edge and the register's share every stage above that leaf. The capture registers are the ``read_data_q`` registers for ``clk1`` and the ``port0_read_data_q`` registers for the calibration RAMs' ``clk0``. The buffer is the one of clkbuf_4, clkbuf_2, clkbuf_1 and the clock delay cells clkdlybuf4s15, 18, 25 and 50 that brings the edge to the macro with the smallest lag at or above 0.08 ns after the latest capture register at ss (``TCC_SRAM_LAG_NS``), which is what keeps the read data until the registers have sampled it (Memories, in the specification). The lag covers the capture registers that sit on other leaves, whose derated difference reached 0.05 ns at ff in trial w3, and the delay cells, which shrink more from ss to ff than the leaves do: a lag of 0.05 ns left 0.032 ns of the capture order at ff in trial w5. The banks' ``clk0`` have no read-back, and each follows the nearest register of its branch with no lag. Until this change the buffer was a clkbuf_4 behind the capture registers' leaf, so the macro pins were the latest sinks by 0.28 ns at ss and set both the insertion delay and most of the skew (run r9). If no buffer brings the edge late enough, the pin hangs behind the leaf as before, and the flow warns (FLW-0921). The mux input, which clocks the fabric registers in test mode through the mux, the fabric gate and the fabric tree, hangs on the free-branch net from which their estimated arrival comes nearest the core registers' mean: the net's arrival, a chain of sky130_fd_sc_hd__clkbuf_16 from beside the net's driver to the mux with one every 450 um (0.3 ns each at ss), the mux (0.45 ns) and the fabric tree's latency below the mux, measured on ``hclk``. Until commit 30f9738 it hung on the nearest leaf of the free branch, and in run r4 the fabric registers came 3.2 ns after the core mean in shift mode. A free-branch register more than 450 um from the buffer that drives its clock gets the same kind of chain, from the free-branch net whose estimate comes nearest before the core mean, since the balancer can only add delay. This is the bridge's synchronizer ``u_bridge/u_request_sync/first_stage_q``, the one free-branch register in the east bay: the tree builder gave it a leaf at the west end of the free branch, and in run r6 its clock came last, 1,650 um from that leaf. ``flow/sky130/clock_trunk.tcl`` then cuts each gate's wire to its tree's first buffer into pieces of 450 um at most, with a sky130_fd_sc_hd__clkbuf_16 at each cut: in run r3 the shared gate drove 815 um alone, the routed wire took 3,436 um, mostly on met1 and met2, and the shared branch came 3 ns late at ss. It also puts a sky130_fd_sc_hd__clkbuf_16 beside the ``core_clk`` pin, so that the port's driving cell no longer drives the 1,037 um root wire. Once the flow has repaired timing, ``flow/sky130/clock_balance.tcl`` delays early branches in two steps. The coarse step puts one clkbuf_8 ahead of the highest clock buffer whose whole branch is more than 0.3 ns earlier than the latest register, or moves early registers off a buffer that also drives later branches to a buffer of their own, placed at their centre and sized to their number, and repeats until no branch is a step early. An inserted buffer costs 0.24 to 0.28 ns at ss whatever its size, so this threshold cannot go lower (trial u10 ran away at 0.17 ns). The fine step then makes the leaf buffers of branches still early by more than 0.1 ns one size smaller per pass (clkbuf_16 to clkbuf_8 to clkbuf_4), which adds 0.02 to 0.15 ns with a leaf's load. A leaf that comes after the latest register, or whose slew then exceeds 0.20 ns at ss, is put back. Sign-off allows 150 ps of clock slew at tt, about 0.235 ns at ss. The SRAM pins are left out of its target, since each hangs one buffer after its capture registers on purpose, and are hung again afterwards, because balancing may have delayed a capture register's branch. The pin repeater and the root buffer beside the gates are left out of its walk: every branch lies below them, but the walk up from the leaves stops at the gates, so only the free branch would count there (trials t1 in runs/r6_tree_trials.rst and u2 in runs/r9_tree_trials.rst delayed the whole tree by one step per pass). With the rebuilt upper levels the gates' wires are a few micrometres long, so ``clock_trunk.tcl`` puts no repeater on them.
 
 ``make clock-check`` measures the result at each corner in a session of its own (``scripts/clock_arrivals.tcl``, ``scripts/clock_tree_check.py``). It takes every flip-flop and macro clock pin on ``core_clk``: insertion delay is the latest arrival, skew the spread of the latest arrivals. For the capture order it compares the macro pin's earliest arrival with each capture register's latest one, both counted from the last stage that their clock paths share, and asks for the register's library hold time plus the 50 ps hold uncertainty. The self-test ``make clock-check-selftest`` must fail on a bad arrival file.
 

@@ -6,7 +6,7 @@ The time-histogram cluster concentrator (TCC) takes hits from 512 channels on tw
 Ports
 -----
 
-Inputs are sampled and outputs change on the rising edge of the clock named in the table. Both resets are active low and asserted asynchronously.
+Inputs are sampled and outputs change on the rising edge of the clock named in the table. Both resets are active low and asserted asynchronously. ``core_rst_n`` may be released at any time, ``hresetn`` only synchronously to ``hclk`` (see Resets).
 
 .. list-table::
    :header-rows: 1
@@ -60,12 +60,12 @@ Inputs are sampled and outputs change on the rising edge of the clock named in t
      - in
      - 1
      -
-     - Fabric clock, 50 MHz, asynchronous to ``core_clk``
+     - Fabric clock, at most 50 MHz, asynchronous to ``core_clk``. It may stop while no transfer is in progress.
    * - ``hresetn``
      - in
      - 1
-     -
-     - Fabric reset
+     - hclk
+     - Fabric reset, released synchronously to ``hclk``
    * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
      - in
      -
@@ -263,7 +263,7 @@ Throughput and latency
 
 Inside a lane, words are filled into the histogram one per cycle, in order. A crossing's histogram is searched while the next crossing fills. The search of crossing n starts once its last word has been filled and at least 256 cycles after the search of crossing n-1 started, and the first word of crossing n+1 is filled no earlier than that start. A lane holds at most 12 words that it has accepted and not yet filled, and ``hit*_ready`` is low while it cannot take more.
 
-With crossings of 256 words per lane, back to back, and ``cluster_ready`` held high, the lanes accept one crossing every 256 cycles with no idle cycle on ``hit*_ready``. A shorter crossing waits inside the lane, so the searches of successive crossings start at least 256 cycles apart.
+With crossings of 256 words per lane, back to back, and ``cluster_ready`` held high, the lanes accept one crossing every 256 cycles with no idle cycle on ``hit*_ready`` while each lane starts crossing n within 48 cycles of the other. A lane that is further ahead is held, with ``hit*_ready`` low, until it is within that distance. The lane behind is not held, so the block still takes one crossing every 256 cycles. A shorter crossing waits inside the lane, so the searches of successive crossings start at least 256 cycles apart.
 
 The header of crossing n is sent some hundreds of cycles after the last word of crossing n has been accepted on both lanes. The latency is not fixed, and the testbench does not check it beyond a time-out. The output words of one crossing follow each other on consecutive cycles while ``cluster_ready`` is high.
 
@@ -272,7 +272,7 @@ When ``cluster_ready`` stays low, the block stops in order: the output, the sort
 Registers
 ---------
 
-The registers are reached through the AHB-Lite slave. Only 32-bit transfers to word-aligned addresses are legal. Each transfer is taken to the core domain and back, so the slave inserts wait states (typically 6 to 10 ``hclk`` cycles) before the last cycle of every non-idle transfer. Reserved bits read as 0 and are ignored on write.
+The registers are reached through the AHB-Lite slave. Only 32-bit transfers to word-aligned addresses are legal. Each transfer is taken to the core domain and back, so the slave inserts wait states (at 50 MHz, 7 to 10 for a register and 9 to 13 for a calibration word) before the last cycle of every non-idle transfer. Reserved bits read as 0 and are ignored on write.
 
 .. list-table::
    :header-rows: 1
@@ -348,7 +348,7 @@ A transfer gets the two-cycle ERROR response, and has no effect, when:
 * the address is in 0x020 to 0x7FC;
 * the core domain is in reset (see Resets).
 
-A write to ``STATUS`` or ``PEAKS`` gets OKAY and has no effect. The write data is taken in the cycle after the address phase, as AHB-Lite defines.
+A write to ``STATUS`` or ``PEAKS`` gets OKAY and has no effect. The write data is taken in the cycle after the address phase, as AHB-Lite defines. Every transfer that no hit holds gets its response within 16 ``hclk`` cycles of its address phase.
 
 Resets
 ------
@@ -358,16 +358,16 @@ Core reset
 
 While ``core_rst_n`` is low, ``hit0_ready``, ``hit1_ready`` and ``cluster_valid`` are low, and every crossing in the block is lost. The registers return to their reset values, the crossing number to 0 and the counters to 0. Calibration words keep their values. ``cluster_ready`` is ignored.
 
-After ``core_rst_n`` rises, each lane writes zero to every bin of both histogram banks, which takes about 260 cycles. Only then does its ``hit*_ready`` rise and its ``STATUS`` bit read 1. The first word that each lane accepts after a core reset must be the first word of a crossing, and both lanes restart at the same crossing.
+After ``core_rst_n`` rises, each lane writes zero to every bin of both histogram banks. Its ``STATUS`` bit then reads 1, and its ``hit*_ready`` rises one core cycle later, 259 to 261 core cycles after ``core_rst_n`` rises. The first word that each lane accepts after a core reset must be the first word of a crossing, and both lanes restart at the same crossing.
 
 A core reset of any length, down to a pulse shorter than one clock period, resets the whole core domain.
 
-While the core domain is in reset, the AHB slave answers every transfer with ERROR and starts nothing. The reset state is seen in the fabric domain at once when ``core_rst_n`` falls, and is seen to end after a synchronizer delay. A transfer whose address phase comes within 8 ``hclk`` cycles after ``core_rst_n`` rises may still get ERROR (with no effect). A later transfer is served normally. A transfer that the core domain had taken before the reset may or may not have been performed, and gets ERROR.
+While the core domain is in reset, the AHB slave answers every transfer with ERROR and starts nothing. The reset state is seen in the fabric domain within three ``hclk`` edges after ``core_rst_n`` falls, and is seen to end after a synchronizer delay. A transfer whose address phase comes within 8 ``hclk`` cycles after ``core_rst_n`` rises may still get ERROR (with no effect). These cycles count ``hclk`` edges, also when ``hclk`` was stopped. A later transfer is served normally. A transfer in progress when ``core_rst_n`` falls gets ERROR, unless its response ends by the third ``hclk`` edge after the fall, when it may still get OKAY. Either way it was performed before the reset or not at all, so a register reads its reset value after the reset.
 
 Fabric reset
 ~~~~~~~~~~~~
 
-While ``hresetn`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY, and the slave takes no transfer. The slave leaves reset two or three ``hclk`` cycles after ``hresetn`` rises, and ``ahb_hreadyout`` is low during those cycles, so a transfer presented then waits until the slave can take it. This relies on ``ahb_hready`` following the TCC's ``ahb_hreadyout`` in those cycles (see the integration notes). The core domain goes on with its traffic, and the registers keep their values. A transfer in progress when ``hresetn`` falls is either performed once, whole, or not at all (a read result is discarded). It never disturbs a later transfer. After ``hresetn`` rises, the slave starts no new access until the core domain has finished any such transfer. A transfer in the first cycle after the reset is taken and served, possibly with extra wait states.
+``hresetn`` is released synchronously to ``hclk``, as AHB-Lite requires of ``HRESETn``. While ``hresetn`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY, and the slave takes no transfer. The slave leaves reset two or three ``hclk`` cycles after ``hresetn`` rises, and ``ahb_hreadyout`` is low during those cycles, so a transfer presented then waits until the slave can take it. This relies on ``ahb_hready`` following the TCC's ``ahb_hreadyout`` in those cycles (see the integration notes). The core domain goes on with its traffic, and the registers keep their values. A transfer in progress when ``hresetn`` falls is either performed once, whole, or not at all (a read result is discarded). It never disturbs a later transfer. After ``hresetn`` rises, the slave starts no new access until the core domain has finished any such transfer. A transfer in the first cycle after the reset is taken and served, possibly with extra wait states.
 
 Where requests meet
 -------------------
@@ -384,7 +384,7 @@ Where requests meet
    * - Hits of crossing n+2 to bins that the search of crossing n has not finished clearing
      - The hits see empty bins.
    * - Calibration write to a channel while hits of that channel are processed
-     - Each hit uses either the old or the new word, never a mixture (order free). Hits accepted after the write's OKAY response use the new word. The write is held while a hit reads the same channel, so it completes once no hit of that channel is read in a cycle. A write to a channel that no hit reads gets its OKAY within 16 ``hclk`` cycles of its address phase, whatever the traffic on the lanes.
+     - Each hit uses either the old or the new word, never a mixture. The write lands between two reads of the channel, so the hits read before it use the old word and those read after it the new one. Hits accepted after the write's OKAY response use the new word. The write is held while a hit reads the same channel, so it completes once no hit of that channel is read in a cycle. A write to a channel that no hit reads gets its OKAY within 16 ``hclk`` cycles of its address phase, whatever the traffic on the lanes.
    * - Calibration read of a channel while hits read it
      - The read returns the stored word.
    * - ``THRESHOLD`` write while crossings are being searched

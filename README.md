@@ -38,7 +38,7 @@ Every figure below comes from run r9 unless the row says otherwise. Its record i
 
 ## Release 1.0
 
-Release 1.0 is commit 860d26a, and its release run is run r9: `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in one start from a clean checkout of that commit, 2 h 12 min. The commits after it change documents, run records, the reasons in `signoff/pending` and `runs/signoff.csv`, which the release run wrote, and nothing that the flow or the checks read otherwise.
+Release 1.0 is built from commit 860d26a, and its release run is run r9: `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in one start from a clean checkout of that commit, 2 h 12 min. The head's flow has changed since (the clock tree, global routing, the ECO, the views and the clock check) and has not passed sign-off.
 
 | Check | Verdict in run r9, as printed |
 |---|---|
@@ -101,7 +101,7 @@ Required tools, all used where they are installed:
 
 ## RTL freeze
 
-The RTL is frozen at commit b6c741b (specification, RTL freeze). A later change to `rtl/` needs a reason from a report, a review or a failing test. The one change since, commit 40cf6d9, declares the sorter's queue entries in their generate blocks, for the rtl check of run r3.
+The RTL is frozen at commit b6c741b (specification, RTL freeze). A later change to `rtl/` needs a reason from a report, a review or a failing test. Two changes since: commit 40cf6d9 declares the sorter's queue entries in their generate blocks, for the rtl check of run r3, and commit 3fee11a makes the bridge's core side take no request after a core reset until the slave's reset status has set and cleared, because a register write answered with ERROR during a short core reset could still take effect (the testbench's `core_reset` run, 10 of 168 writes, on the RTL before it).
 
 ## Open items
 
