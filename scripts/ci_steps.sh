@@ -25,9 +25,12 @@ step() {
 
 placed=build/tcc/results/sky130hd/tcc/base/3_3_place_gp.odb
 
-# Function: lock, design, testbench and mutants
+# Function: lock, design, testbench and mutants, and beside them the
+# testbench's line and branch coverage, which builds a bench of its own
 function_group() {
-    step bench signoff run signoff/tcc.toml --only lock,design,bench,mutants -j 4 --out "$out/signoff_function"
+    step bench signoff run signoff/tcc.toml --only lock,design,bench,mutants -j 4 --out "$out/signoff_function" &
+    step coverage signoff run signoff/tcc.toml --only coverage -j 4 --out "$out/signoff_coverage" &
+    wait
 }
 
 lane_hold_group() {
@@ -41,6 +44,7 @@ lane_hold_group() {
 layout_group() {
     step place make ci-place NUM_CORES=8 ORFS_ARGS="GPL_TIMING_DRIVEN=0" || return 1
     step early_tcc signoff run signoff/tcc.toml --early "$placed" --out "$out/signoff_early_tcc"
+    step ci_place_selftest make ci-place-selftest NUM_CORES=8 ORFS_ARGS="GPL_TIMING_DRIVEN=0"
     step check_floorplan make check-floorplan
     step check_floorplan_selftest make check-floorplan-selftest
 }
@@ -65,7 +69,7 @@ wait
 cat "$results"
 passed=$(grep -c '^PASS' "$results")
 failed=$(grep -c '^FAIL' "$results")
-expected=13
+expected=15
 if [ $((passed + failed)) -ne $expected ]; then
     echo "only $((passed + failed)) of $expected steps ran"
     failed=$((failed + expected - passed - failed))
