@@ -54,6 +54,15 @@ reason = "htrans[1] alone tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY);
 
 # Crossings between core_clk and the fabric clock, and the raw resets
 
+
+# hresetn is released synchronously to hclk, within 30% of the period after
+# the edge (integration notes, Resets); in shift mode it stays a raw reset
+# bounded by a maximum delay
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func"]
+input_pct = [0.0, 30.0]
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_bridge.acknowledge_q", "u_bridge.request_q"]

@@ -14,3 +14,11 @@ sdc = ["flow/ihp/tcc_ihp.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/ihp/tcc_ihp_shift.sdc"]
+
+# hresetn is released synchronously to hclk, within 30% of the period after
+# the edge (integration notes, Resets); in shift mode it stays a raw reset
+# bounded by a maximum delay
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func"]
+input_pct = [0.0, 30.0]
