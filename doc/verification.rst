@@ -33,7 +33,7 @@ Checks in every run
    * - Lane hold
      - The bench keeps the earliest fill schedule of each lane: one word per cycle, with a crossing's search starting after its last word and at least 256 cycles after the previous search, and a crossing's first word filled no earlier than that start. A lane never holds more than 12 accepted words ahead of this schedule. Each run prints the most words that each lane held
    * - Core reset
-     - ``hit0_ready``, ``hit1_ready`` and ``cluster_valid`` are low 0.1 ns after ``core_rst_n`` falls and at every edge while it is low. Neither ready rises within 240 cycles of the release, because the clear of 256 entries is specified at about 260 cycles
+     - ``hit0_ready``, ``hit1_ready`` and ``cluster_valid`` are low 0.1 ns after ``core_rst_n`` falls and at every edge while it is low. Neither ready rises within 240 cycles of the release, because the ready is specified to rise 259 to 261 cycles after it (TCC interface, Core reset)
    * - Fabric reset
      - ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY 0.1 ns after ``hresetn`` falls and at every edge while it is low
    * - AHB responses

@@ -10,8 +10,8 @@ module tcc_tb;
     localparam int COMBINATION_LIMIT = 4096;
     localparam int DRAIN_LIMIT = 40000;
 
-    // The clear writes 256 entries of each bank and is specified at about 260 cycles, so a
-    // ready earlier than 240 cycles means it was cut short.
+    // The clear writes 256 entries of each bank, and ready is specified to rise 259 to 261 cycles
+    // after the release, so a ready earlier than 240 cycles means it was cut short.
     localparam int CLEAR_MIN_CYCLES = 240;
 
     // A hit accepted shortly before a calibration write starts can still read its word after
