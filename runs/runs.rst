@@ -246,3 +246,13 @@ One row per run of the sky130 flow that decided something. Timing is the flow's 
      - 0 router violations after detailed route (1 h 59 min) and after the ECO; no antenna net
      - not read
      - r12_release.rst
+   * - r13
+     - 3fee11a
+     - ``make signoff`` in one start from a clean checkout of 3fee11a (the bridge's reset repair, ``hresetn`` timed as an ``hclk`` input); routed to zero violations, stopped by hand in the ECO's second antenna round to land the session; no sign-off
+     - no violation at global route
+     - 0 at global route
+     - ECO search: -0.046 (shift, ff), 41 endpoints; func none
+     - 0 at global route
+     - 0 after detailed route and after the ECO's first routing
+     - not read
+     - r13_release.rst

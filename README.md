@@ -10,6 +10,8 @@ Run r9 after detailed routing, the ECO and finishing (ORFS's final routing pictu
 
 **Release 1.1 was not made.** Its first release run, run r11 (`make signoff` in one start from a clean checkout of commit 6cf8ab8, with the new clock tree), gave **SIGNOFF FAIL**: 53 clock nets, among them the upper clock nets routed with the double-width, double-spacing rule, were open after detailed routing, although the router reported no violation (`runs/r11_release.rst`). Commit c62de7f turns the rule off. The second, run r12 (`make signoff` in one start from a clean checkout of c62de7f), routed to zero violations and passed the ECO without antenna nets, but stopped in finishing before sign-off: the ECO's repair had used a probe cell that the platform's dont-use list bars, and the supply check found it unconnected (PSM-0069, `runs/r12_release.rst`). Commit 0a89530 fixes the ECO and has not been run. Before detailed routing the new tree read 3.635 ns of insertion and 0.524 ns of skew at ss with placement parasitics and 3.665 / 0.505 ns with the router's parasitics in run r12 (`make clock-check CLOCK_RC=global_routing`; 3.658 / 0.508 ns with the rule in run r11), so its insertion delay misses 3.5 ns by at least 0.17 ns before extraction. The figures below stay those of run r9.
 
+**The reset repairs are not laid out and signed off yet.** Commit 3fee11a changes the RTL (the bridge's core side after a core reset) and both functional SDCs (`hresetn` released synchronously to `hclk`). Run r13 (`make signoff` in one start from a clean checkout of 3fee11a, `runs/r13_release.rst`) routed to zero violations and was stopped in its ECO to land this session, so no layout of the current RTL has a sign-off verdict, and release 1.0 is built from older RTL and constraints.
+
 ## Targets and results
 
 Every figure below comes from run r9 unless the row says otherwise. Its record is `runs/r9_release.rst`.
@@ -107,6 +109,8 @@ The RTL is frozen at commit b6c741b (specification, RTL freeze). A later change 
 
 What runs r9 and r11 left open and what we know of its cause. The project's own misses stand in `signoff/pending`.
 
+- Run r13 (the reset repairs, `runs/r13_release.rst`): stopped in the ECO's second antenna round; its build folder holds the routed database, and `make signoff` in a checkout with the same stage inputs resumes from the ECO. The head has no sign-off.
+- In the first core edge of a core reset, before the synchronous reset reaches it, the bridge's core side can start a void access: the request synchronizer resets to one and the flag that it has seen the request low is still set. A trace of the testbench on the RTL before commit 3fee11a showed such accesses. By reasoning only, its acknowledge pulse can complete a register transfer that is then answered OKAY with no effect (the registers are in reset), and a calibration request that it raises is cleared by the synchronous reset before a lane acts on it. No test isolates it, and the TCC interface allows the outcome (a register reads its reset value).
 - Run r11 (release 1.1 candidate, `runs/r11_release.rst`): 53 clock nets open after detailed routing with the double-width, double-spacing rule on the upper clock nets; the router's count showed none. The cause was not found (a trial with the rule, n12, was stopped before routing to free the machine for run r12); the rule is off unless `TCC_CLOCK_NDR=1` (commit c62de7f).
 - Run r12 (release 1.1 candidate, `runs/r12_release.rst`): stopped in finishing on PSM-0069 at a `probec_p_8` that the ECO's repair used; commit 0a89530 sets the dont-use list in the ECO and has not been run. Release 1.0 stands.
 - The ECO now counts hold delay cells per corner (commits a5cf20b and 6cf8ab8); run r11 put one cell in front of each of 51 pins and run r12 in front of each of 45 shift-mode pins (worst -0.314 ns at ss, -0.199 ns at ff), but no sign-off shows yet whether they were enough.
