@@ -104,6 +104,8 @@ Named cases
      - ``core_reset``, four positions in the data phase, and eight positions in a write held by hits of its channel
    * - Core reset pulse just after a register write's address phase
      - ``core_reset``, 168 writes to ``THRESHOLD`` and ``CONTROL``, each with a pulse of 0.3, 0.8, 3 or 8 ns starting 0.2 to 10.2 ns after the address phase, at 24 phases of the core clock; the register must read its reset value afterwards, whatever the response
+   * - Core reset pulse during a calibration write, from its address phase to 40 ns after it
+     - ``core_reset``, 320 writes to channels 40 to 59 of both lanes over an old word, each with a pulse of 0.3, 0.8, 3 or 8 ns starting 0.2 to 39.7 ns after the address phase, at 24 phases of the core clock. Calibration words are not reset, so a write that the reset should have stopped stays visible. A write that got OKAY must read back; a pulse that falls before the write data is taken (the end of the data phase, 160 of the writes) must leave the old word, whatever the response. This includes the void access that the core side can start in a core reset's first edge with the held address and data
    * - ``hresetn`` released synchronously to ``hclk``
      - not a bench case: the constraint gate (``flow/sky130/ci_checks.tcl``, items ``hresetn_release_max`` and ``hresetn_release_min``) requires the path from ``hresetn`` to ``ahb_hreadyout`` to be an ``hclk`` path for setup and hold, and ``make ci-place-selftest`` shows it failing on constraints that bound ``hresetn`` by a maximum delay instead
    * - Calibration write under full load

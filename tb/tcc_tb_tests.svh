@@ -885,6 +885,57 @@
                                   address, low_ns, offset_ns, ahb_ops[0].response ? "ERROR" : "OKAY"));
     endtask
 
+    // A calibration write whose address phase is followed, offset_ns later, by a core reset pulse
+    // of low_ns, against an old word written before it. The block takes the write data at the
+    // end of the data phase, so a pulse that falls before that edge comes before the write could
+    // be performed, and the word keeps its old value whatever the response. A write that ends
+    // with OKAY was performed. Calibration words are not reset, so they show a write that a core
+    // reset should have stopped, where a register's reset value hides it.
+    task automatic reset_pulse_during_cal_write(int lane, int channel, bit [31:0] old_word, bit [31:0] word,
+                                                real phase_ns, real offset_ns, real low_ns,
+                                                ref int error_count_out, ref int early_count_out);
+        bit [31:0] data;
+        realtime fall_time;
+        bit early;
+        bit got_error;
+
+        load_calibration(lane, channel, old_word);
+        if (!ahb_ops[0].done || ahb_ops[0].response)
+            fail($sformatf("write of the old word to CAL%0d[%0d] did not complete with OKAY", lane, channel));
+        ahb_ops.delete();
+        ahb_queue(1'b1, cal_address(lane, channel), word);
+        @(posedge core_clk);
+        #(phase_ns);
+        @(posedge hclk);
+        fork
+            ahb_execute();
+            begin
+                @(posedge hclk);
+                #(offset_ns);
+                fall_time = $realtime;
+                core_reset(low_ns);
+            end
+        join
+        if (!ahb_ops[0].done)
+            fail($sformatf("calibration write with a core reset pulse %.1f ns after its address phase not answered",
+                           offset_ns));
+        early = fall_time < ahb_ops[0].address_time + HCLK_PERIOD_NS;
+        got_error = ahb_ops[0].response;
+        if (got_error) begin
+            error_count_out++;
+            if (early)
+                early_count_out++;
+        end
+        repeat (10) @(posedge hclk);
+        read_register(cal_address(lane, channel), data);
+        if (!got_error && data != word)
+            fail($sformatf("CAL%0d[%0d] read %h after a write of %h that got OKAY before a %.1f ns core reset pulse",
+                           lane, channel, data, word, low_ns));
+        if (early && data != old_word)
+            fail($sformatf("CAL%0d[%0d] read %h, a %.1f ns core reset pulse fell %.1f ns after the address phase, before the write data %h was taken; expected the old %h",
+                           lane, channel, data, low_ns, offset_ns, word, old_word));
+    endtask
+
     task automatic test_core_reset();
         bit [31:0] data;
         int start_crossing;
@@ -986,6 +1037,27 @@
                                           widths[(trial / 21) % 4], errors_seen);
             $display("register writes with a core reset pulse after the address phase: %0d of 168 got ERROR",
                      errors_seen);
+        end
+
+        // the same for calibration writes, with pulses from the address phase to 40 ns after it,
+        // across the data phase and the cycles in which the request is raised
+        begin
+            int errors_seen;
+            int early_seen;
+            real widths[4];
+
+            widths = '{0.3, 0.8, 3.0, 8.0};
+            errors_seen = 0;
+            early_seen = 0;
+            wait_ready_rise();
+            for (int trial = 0; trial < 320; trial++)
+                reset_pulse_during_cal_write(trial % 2, 40 + trial % 20, 32'h0F0F_0000 + 32'(trial),
+                                             32'hF0F0_0000 + 32'(trial), 0.5 + real'((trial * 7) % 24) * 0.5,
+                                             0.2 + real'(trial % 80) * 0.5, widths[(trial / 80) % 4],
+                                             errors_seen, early_seen);
+            $display("calibration writes with a core reset pulse after the address phase: %0d of 320 got ERROR, %0d of them with the pulse before the write data was taken",
+                     errors_seen, early_seen);
+            check_identity_kept();
         end
         wait_ready_rise();
 

@@ -110,7 +110,7 @@ The RTL is frozen at commit b6c741b (specification, RTL freeze). A later change 
 What runs r9 and r11 left open and what we know of its cause. The project's own misses stand in `signoff/pending`.
 
 - Run r13 (the reset repairs, `runs/r13_release.rst`): stopped in the ECO's second antenna round; its build folder holds the routed database, and `make signoff` in a checkout with the same stage inputs resumes from the ECO. The head has no sign-off.
-- In the first core edge of a core reset, before the synchronous reset reaches it, the bridge's core side can start a void access: the request synchronizer resets to one and the flag that it has seen the request low is still set. A trace of the testbench on the RTL before commit 3fee11a showed such accesses. By reasoning only, its acknowledge pulse can complete a register transfer that is then answered OKAY with no effect (the registers are in reset), and a calibration request that it raises is cleared by the synchronous reset before a lane acts on it. No test isolates it, and the TCC interface allows the outcome (a register reads its reset value).
+- In the first core edge of a core reset, before the synchronous reset reaches it, the bridge's core side can start a void access: the request synchronizer resets to one and the flag that it has seen the request low is still set, so the access carries whatever address and data the bridge holds. The `core_reset` run's calibration-write sweep meets it: with trace lines added to the testbench (not committed), one run counted 205 such accesses that carried a sweep write's new address and data, and in every write whose pulse fell before its data was taken the word kept its old value (160 of 160), as the TCC interface requires. By reasoning, not by a trace, the lanes are in reset when the access would reach them. The same sweep fails on the RTL before commit 3fee11a (8 of the 160 took the new word, with the register sweep left out so that the run reached it). The access itself remains in the RTL, and its harmlessness rests on the reset's timing at the lanes, which the sweep samples at 24 core clock phases and four pulse widths.
 - Run r11 (release 1.1 candidate, `runs/r11_release.rst`): 53 clock nets open after detailed routing with the double-width, double-spacing rule on the upper clock nets; the router's count showed none. The cause was not found (a trial with the rule, n12, was stopped before routing to free the machine for run r12); the rule is off unless `TCC_CLOCK_NDR=1` (commit c62de7f).
 - Run r12 (release 1.1 candidate, `runs/r12_release.rst`): stopped in finishing on PSM-0069 at a `probec_p_8` that the ECO's repair used; commit 0a89530 sets the dont-use list in the ECO and has not been run. Release 1.0 stands.
 - The ECO now counts hold delay cells per corner (commits a5cf20b and 6cf8ab8); run r11 put one cell in front of each of 51 pins and run r12 in front of each of 45 shift-mode pins (worst -0.314 ns at ss, -0.199 ns at ff), but no sign-off shows yet whether they were enough.
