@@ -3,7 +3,7 @@ Run r13: make signoff from a clean checkout of 3fee11a (the reset repairs)
 
 Run r13 is ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` in one start from a fresh clone of commit 3fee11a with an empty ``build/``, started at 05:28. It is the layout of the two reset repairs: the bridge's core side takes no request after a core reset until the slave's reset status has set and cleared (``rtl/tcc_bridge.sv``), and ``hresetn`` is an ``hclk`` input released synchronously, with its path to ``ahb_hreadyout`` timed for setup and hold (``flow/sdc/tcc.sdc``, ``flow/ihp/tcc_ihp.sdc``). The flow is that of commit 0a89530 (run r12's, with the ECO's dont-use list), unchanged. At 07:05 and 07:40 the clone was pulled to commits 54dfaba and ae481a2, which change the sign-off configurations (the ``hresetn`` port budget), the testbench, documents and CI, and no input of a flow stage (``git diff --stat 3fee11a..ae481a2`` touches none of the files that the stage hashes read).
 
-**Run r13 did not reach sign-off in this session.** It was stopped by hand at 10:43, while the ECO routed its second antenna round (the first found 16 violations, the second 5), so that the session could land within its time. No GDS, no sign-off verdict and no extracted clock figure exist for it. Its build folder holds every stage up to the routed database (``5_3_fillcell.odb``), and ``make signoff`` restarts from the ECO when it is run again in a checkout whose stage inputs have the same content.
+**Run r13 did not reach sign-off in this session.** It was stopped by hand at 10:43, while the ECO routed its second antenna round (the first found 16 violations, the second 5), so that the session could land within its time. No GDS, no sign-off verdict and no extracted clock figure exist for it. Its build folder holds every stage up to the routed database (``5_3_fillcell.odb``), and ``make signoff`` restarts from the ECO when it is run again in a checkout whose stage inputs have the same content. That folder was not kept into the next session, and run r14 (``runs/r14_release.rst``) repeats the run from a clean checkout.
 
 .. image:: images/r13_cells.png
 

@@ -256,3 +256,13 @@ One row per run of the sky130 flow that decided something. Timing is the flow's 
      - 0 after detailed route and after the ECO's first routing
      - not read
      - r13_release.rst
+   * - r14
+     - 3fee11a
+     - ``make signoff`` in one start from a clean checkout of 3f42ada (same flow-stage inputs as run r13; pulled to d3c54aa, a testbench commit, during detailed routing); routed to zero violations; the ECO's first routing to zero, then antenna rounds of 14, 12 and 4 nets; stopped by hand in the fourth round to land the session; no sign-off
+     - no violation at global route
+     - 0 at global route
+     - ECO search: -0.046 (shift, ff), 41 endpoints; func none
+     - 0 at global route (total usage 38.33%)
+     - 0 after detailed route and its three antenna rounds (route stage 3 h 3 min), 0 after the ECO's first routing
+     - not read
+     - r14_release.rst

@@ -10,7 +10,7 @@ Run r9 after detailed routing, the ECO and finishing (ORFS's final routing pictu
 
 **Release 1.1 was not made.** Its first release run, run r11 (`make signoff` in one start from a clean checkout of commit 6cf8ab8, with the new clock tree), gave **SIGNOFF FAIL**: 53 clock nets, among them the upper clock nets routed with the double-width, double-spacing rule, were open after detailed routing, although the router reported no violation (`runs/r11_release.rst`). Commit c62de7f turns the rule off. The second, run r12 (`make signoff` in one start from a clean checkout of c62de7f), routed to zero violations and passed the ECO without antenna nets, but stopped in finishing before sign-off: the ECO's repair had used a probe cell that the platform's dont-use list bars, and the supply check found it unconnected (PSM-0069, `runs/r12_release.rst`). Commit 0a89530 fixes the ECO and has not been run. Before detailed routing the new tree read 3.635 ns of insertion and 0.524 ns of skew at ss with placement parasitics and 3.665 / 0.505 ns with the router's parasitics in run r12 (`make clock-check CLOCK_RC=global_routing`; 3.658 / 0.508 ns with the rule in run r11), so its insertion delay misses 3.5 ns by at least 0.17 ns before extraction. The figures below stay those of run r9.
 
-**The reset repairs are not laid out and signed off yet.** Commit 3fee11a changes the RTL (the bridge's core side after a core reset) and both functional SDCs (`hresetn` released synchronously to `hclk`). Run r13 (`make signoff` in one start from a clean checkout of 3fee11a, `runs/r13_release.rst`) routed to zero violations and was stopped in its ECO to land this session, so no layout of the current RTL has a sign-off verdict, and release 1.0 is built from older RTL and constraints.
+**The reset repairs are not laid out and signed off yet.** Commit 3fee11a changes the RTL (the bridge's core side after a core reset) and both functional SDCs (`hresetn` released synchronously to `hclk`). Run r13 (`make signoff` in one start from a clean checkout of 3fee11a, `runs/r13_release.rst`) routed to zero violations and was stopped in its ECO; its build folder was not kept. Run r14 (`make signoff` in one start from a clean checkout of 3f42ada, which has the same flow-stage inputs, `runs/r14_release.rst`) repeated it with the same figures at the tree, at global route and in the ECO's search (41 shift-mode endpoints, worst -0.046 ns at ff; none in functional mode), and was stopped by hand in the ECO's fourth antenna round to land this session. No layout of the current RTL has a sign-off verdict, and release 1.0 is built from older RTL and constraints.
 
 ## Targets and results
 
@@ -59,7 +59,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs four parallel groups: `signoff run signoff/tcc.toml --only lock,design,bench,mutants` and, beside it, `--only coverage` (line and branch coverage of the testbench, which builds a bench of its own); the lane-hold self-test of the testbench; the sky130 flow through global placement with the constraint, macro and supply checks, then `signoff run --early` on the placed database, the constraint gate's self-test on two bad constraint files, and the project's floorplan check with its self-test; and the IHP synthesis with `signoff run --early`, the port check, and the self-tests of the IHP port check, the clock-tree check, the idle-power check and the views check. CI's global placement is not timing-driven (`GPL_TIMING_DRIVEN=0`, passed by `scripts/ci_steps.sh`), unlike `make place`, because its checks concern constraints, macros, supplies and the floorplan, and timing-driven global placement alone took 23 minutes in run r8; the placed database of CI is therefore not the one that the layout is built from. A dry run of commit 860d26a in a clean clone with an empty HOME took 648 s (11 minutes), 13 steps passed, while run r9's placement shared the machine; CI's placement step, synthesis to global placement, took 134 s of it. The last dry run, of commit 54dfaba, passed 15 steps in 1,417 s (24 minutes) while run r13's detailed routing shared the machine; the testbench and mutants step printed 1,417 s, the longest, and the coverage step beside it 644 s (99.62% of lines, 99.01% of branches; mutants 27 of 30 and 19 of 20). Before coverage joined, the dry run of commit 27ed4d1 passed 13 steps in 1,197 s beside run r12's detailed routing. It prints one line per step and a closing `N passed, N failed`.
+It runs four parallel groups: `signoff run signoff/tcc.toml --only lock,design,bench,mutants` and, beside it, `--only coverage` (line and branch coverage of the testbench, which builds a bench of its own); the lane-hold self-test of the testbench; the sky130 flow through global placement with the constraint, macro and supply checks, then `signoff run --early` on the placed database, the constraint gate's self-test on two bad constraint files, and the project's floorplan check with its self-test; and the IHP synthesis with `signoff run --early`, the port check, and the self-tests of the IHP port check, the clock-tree check, the idle-power check and the views check. CI's global placement is not timing-driven (`GPL_TIMING_DRIVEN=0`, passed by `scripts/ci_steps.sh`), unlike `make place`, because its checks concern constraints, macros, supplies and the floorplan, and timing-driven global placement alone took 23 minutes in run r8; the placed database of CI is therefore not the one that the layout is built from. A dry run of commit 860d26a in a clean clone with an empty HOME took 648 s (11 minutes), 13 steps passed, while run r9's placement shared the machine; CI's placement step, synthesis to global placement, took 134 s of it. The last dry run, of commit 54dfaba, passed 15 steps in 1,417 s (24 minutes) while run r13's detailed routing shared the machine; the testbench and mutants step printed 1,417 s, the longest, and the coverage step beside it 644 s (99.62% of lines, 99.01% of branches; mutants 27 of 30 and 19 of 20). No full dry run was made of the later commits. For commit d3c54aa, whose testbench adds the calibration-write sweep, the function group's two steps were run beside run r14's antenna rounds (`signoff run signoff/tcc.toml --only lock,design,bench,mutants -j 4` and `--only coverage -j 3`, each with its own `--out`): lock, design, bench (15 of 15) and mutants (27 of 30, 19 of 20) passed in 1,292 s, coverage passed in 570 s (99.62% of lines, 99.01% of branches). Before coverage joined, the dry run of commit 27ed4d1 passed 13 steps in 1,197 s beside run r12's detailed routing. It prints one line per step and a closing `N passed, N failed`.
 
 The whole layout and its sign-off are built by
 
@@ -109,7 +109,7 @@ The RTL is frozen at commit b6c741b (specification, RTL freeze). A later change 
 
 What runs r9 and r11 left open and what we know of its cause. The project's own misses stand in `signoff/pending`.
 
-- Run r13 (the reset repairs, `runs/r13_release.rst`): stopped in the ECO's second antenna round; its build folder holds the routed database, and `make signoff` in a checkout with the same stage inputs resumes from the ECO. The head has no sign-off.
+- Run r14 (the reset repairs, `runs/r14_release.rst`): routed to zero violations with no overflow at global route; stopped in the ECO's fourth antenna round (the rounds found 14, 12 and 4 nets). Its build folder holds the routed database, and `make signoff` in a checkout with the same stage inputs restarts the ECO from it. A whole run took about 5 h 30 min to that point on this machine (detailed routing about 2 h, each antenna or ECO reroute 15 to 30 minutes), more than one session's landing window. The head has no sign-off.
 - In the first core edge of a core reset, before the synchronous reset reaches it, the bridge's core side can start a void access: the request synchronizer resets to one and the flag that it has seen the request low is still set, so the access carries whatever address and data the bridge holds. The `core_reset` run's calibration-write sweep meets it: with trace lines added to the testbench (not committed), one run counted 205 such accesses that carried a sweep write's new address and data, and in every write whose pulse fell before its data was taken the word kept its old value (160 of 160), as the TCC interface requires. By reasoning, not by a trace, the lanes are in reset when the access would reach them. The same sweep fails on the RTL before commit 3fee11a (8 of the 160 took the new word, with the register sweep left out so that the run reached it). The access itself remains in the RTL, and its harmlessness rests on the reset's timing at the lanes, which the sweep samples at 24 core clock phases and four pulse widths.
 - Run r11 (release 1.1 candidate, `runs/r11_release.rst`): 53 clock nets open after detailed routing with the double-width, double-spacing rule on the upper clock nets; the router's count showed none. The cause was not found (a trial with the rule, n12, was stopped before routing to free the machine for run r12); the rule is off unless `TCC_CLOCK_NDR=1` (commit c62de7f).
 - Run r12 (release 1.1 candidate, `runs/r12_release.rst`): stopped in finishing on PSM-0069 at a `probec_p_8` that the ECO's repair used; commit 0a89530 sets the dont-use list in the ECO and has not been run. Release 1.0 stands.
