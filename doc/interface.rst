@@ -263,7 +263,7 @@ Throughput and latency
 
 Inside a lane, words are filled into the histogram one per cycle, in order. A crossing's histogram is searched while the next crossing fills. The search of crossing n starts once its last word has been filled and at least 256 cycles after the search of crossing n-1 started, and the first word of crossing n+1 is filled no earlier than that start. A lane holds at most 12 words that it has accepted and not yet filled, and ``hit*_ready`` is low while it cannot take more.
 
-With crossings of 256 words per lane, back to back, and ``cluster_ready`` held high, the lanes accept one crossing every 256 cycles with no idle cycle on ``hit*_ready`` while each lane starts crossing n within 48 cycles of the other. A lane that is further ahead is held, with ``hit*_ready`` low, until it is within that distance. The lane behind is not held, so the block still takes one crossing every 256 cycles. A shorter crossing waits inside the lane, so the searches of successive crossings start at least 256 cycles apart.
+With crossings of 256 words per lane, back to back, and ``cluster_ready`` held high, the lanes accept one crossing every 256 cycles with no idle cycle on ``hit*_ready`` while each lane starts crossing n within 48 cycles of the other. A lane that is further ahead can be held, with ``hit*_ready`` low, but it stays at least 48 cycles ahead. The lane behind is not held, so the block still takes one crossing every 256 cycles. A shorter crossing waits inside the lane, so the searches of successive crossings start at least 256 cycles apart.
 
 The header of crossing n is sent some hundreds of cycles after the last word of crossing n has been accepted on both lanes. The latency is not fixed, and the testbench does not check it beyond a time-out. The output words of one crossing follow each other on consecutive cycles while ``cluster_ready`` is high.
 
@@ -272,7 +272,7 @@ When ``cluster_ready`` stays low, the block stops in order: the output, the sort
 Registers
 ---------
 
-The registers are reached through the AHB-Lite slave. Only 32-bit transfers to word-aligned addresses are legal. Each transfer is taken to the core domain and back, so the slave inserts wait states (at 50 MHz, 7 to 10 for a register and 9 to 13 for a calibration word) before the last cycle of every non-idle transfer. Reserved bits read as 0 and are ignored on write.
+The registers are reached through the AHB-Lite slave. Only 32-bit transfers to word-aligned addresses are legal. Each transfer is taken to the core domain and back, so the slave inserts wait states (at 50 MHz, 6 to 10 for a register and 8 to 13 for a calibration word) before the last cycle of every non-idle transfer. Reserved bits read as 0 and are ignored on write.
 
 .. list-table::
    :header-rows: 1
