@@ -110,6 +110,7 @@ if {![info exists ::env(TCC_ECO_DESIGN)] || $::env(TCC_ECO_DESIGN)} {
     unset_case_analysis [get_ports test_mode]
     set sized 0
     set buffered 0
+    set repeated 0
     set done {}
     foreach driver [tcc_extracted_violators] {
         set inst [$driver getInst]
@@ -129,6 +130,36 @@ if {![info exists ::env(TCC_ECO_DESIGN)] || $::env(TCC_ECO_DESIGN)} {
         }
         if {[lsearch -exact $done [$inst getName]] >= 0} continue
         lappend done [$inst getName]
+        # A net whose farthest load lies more than TCC_ECO_REPEATER_DISTANCE
+        # from its driver is wire-bound, and a larger driver hardly helps: in
+        # run r15 place4945 (clkbuf_8 to clkbuf_16) and place4959 (buf_6 to
+        # buf_8), each driving about 1,440 to 1,510 um to the next placement
+        # buffer, went from 2.03 and 1.71 ns to 1.61 and 1.60 ns against
+        # 1.5 ns at ss. Such a net gets a buffer halfway to its farthest load,
+        # which takes all the loads. Clock nets are left to the sizing.
+        lassign [$driver getAvgXY] found dx dy
+        set far_x $dx
+        set far_y $dy
+        set far 0
+        foreach other [[$driver getNet] getITerms] {
+            if {[$other isOutputSignal]} continue
+            lassign [$other getAvgXY] found ox oy
+            set distance [expr {abs($ox - $dx) + abs($oy - $dy)}]
+            if {$distance > $far} {
+                set far $distance
+                set far_x $ox
+                set far_y $oy
+            }
+        }
+        if {$far > 1000 * $::env(TCC_ECO_REPEATER_DISTANCE) && [[$driver getNet] getSigType] ne "CLOCK"} {
+            set pin_name "[$inst getName]/[[$driver getMTerm] getName]"
+            insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets -of_objects [get_pins $pin_name]] \
+                -location [list [expr {($dx + $far_x) / 2000.0}] [expr {($dy + $far_y) / 2000.0}]] \
+                -buffer_name eco_repeater_$repeated -net_name eco_repeater_net_$repeated
+            utl::info FLW 952 "eco.tcl: buffer eco_repeater_$repeated halfway along the [expr {$far / 1000.0}] um from $pin_name"
+            incr repeated
+            continue
+        }
         set bigger [tcc_next_size $master]
         if {$bigger eq ""} {
             utl::warn FLW 940 "eco.tcl: [$inst getName] ($master) has no larger size"
@@ -138,7 +169,7 @@ if {![info exists ::env(TCC_ECO_DESIGN)] || $::env(TCC_ECO_DESIGN)} {
         utl::info FLW 941 "eco.tcl: [$inst getName] sized from $master to $bigger"
         incr sized
     }
-    utl::info FLW 942 "eco.tcl: $sized drivers sized up and $buffered macro pins buffered on the extracted wires"
+    utl::info FLW 942 "eco.tcl: $sized drivers sized up, $repeated long nets buffered halfway and $buffered macro pins buffered on the extracted wires"
     set_case_analysis 0 [get_ports test_mode]
 }
 
