@@ -70,8 +70,8 @@ reason = "the bridge's request and acknowledge toggles, each through a two-flop 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reset_control.status_q"]
-reason = "the core reset status as the AHB slave sees it, through a two-flop tcc_sync into the bridge's core side, which takes no request after a core reset until it has seen the status set and clear"
+from = ["u_reset_control.core_reset_status"]
+reason = "the core reset status as the AHB slave sees it (the register status_q, which synthesis names after its output core_reset_status), through a two-flop tcc_sync into the bridge's core side, which takes no request after a core reset until it has seen the status set and clear"
 
 [[crossing]]
 scheme = "reset"
