@@ -266,3 +266,13 @@ One row per run of the sky130 flow that decided something. Timing is the flow's 
      - 0 after detailed route and its three antenna rounds (route stage 3 h 3 min), 0 after the ECO's first routing
      - not read
      - r14_release.rst
+   * - r15
+     - 3fee11a
+     - ``make signoff`` in one start from a clean checkout of 5716c2e, pulled during global placement to a3de64f (no antenna rounds in the route stage); SIGNOFF FAIL, 27 passed: 18 pins over the slew limit at ss on two wire-bound nets that the ECO had only sized (mended by 36ec147), and a crossing entry that named the status register by its RTL name (mended by 2efdcdc)
+     - +0.692 (sign-off, ss)
+     - 0
+     - +0.043 (sign-off, shift, ff); ECO search: -0.045 (shift, ff), 38 endpoints
+     - 0 at global route (total usage 38.33%)
+     - sign-off: 0 router violations, 0 DRC, LVS clean, 0 antenna nets; route stage 1 h 11 min
+     - 7.099e5 (sign-off, as printed)
+     - r15_release.rst
