@@ -1,5 +1,5 @@
 Run r15: make signoff from a clean checkout of 5716c2e, with the route stage's antenna rounds left to the ECO
-==========================================================================================================
+=============================================================================================================
 
 Run r15 is ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` in one start from a fresh clone of commit 5716c2e with an empty ``build/``, started at 18:50:39. At 18:58, during global placement, the clone was pulled to commit a3de64f, which turns off the route stage's antenna rounds after detailed routing (``flow/sky130/detail.mk``) and changes the TCC interface's text; no stage before the route stage reads either change. The RTL and constraints are those of runs r13 and r14 (commit 3fee11a). A CI dry run of a3de64f shared the machine from 19:46 to 20:04.
 

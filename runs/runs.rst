@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run of the sky130 flow that decided something. Timing is the flow's own figure at ss_100C_1v60 (setup) and both corners (hold), before extraction, except in rows that name sign-off. Area is the standard-cell area with taps and buffers. Records of each run are beside this table. ``runs/signoff.csv`` is generated: ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``) writes it, and the committed copy holds the figures of run r9.
+One row per run of the sky130 flow that decided something. Timing is the flow's own figure at ss_100C_1v60 (setup) and both corners (hold), before extraction, except in rows that name sign-off. Area is the standard-cell area with taps and buffers. Records of each run are beside this table. ``runs/signoff.csv`` is generated: ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``) writes it, and the committed copy holds the figures of run r16.
 
 .. list-table::
    :header-rows: 1
@@ -276,3 +276,13 @@ One row per run of the sky130 flow that decided something. Timing is the flow's 
      - sign-off: 0 router violations, 0 DRC, LVS clean, 0 antenna nets; route stage 1 h 11 min
      - 7.099e5 (sign-off, as printed)
      - r15_release.rst
+   * - r16
+     - 3fee11a
+     - ``make signoff`` in a clean clone of 36ec147 (pulled to 2efdcdc during the ECO) whose ``build/`` was a copy of run r15's, so the ECO (halfway buffers on four wire-bound nets), finishing and sign-off ran again on run r15's routed database; SIGNOFF PASS, 29 passed; own clock-tree check fails at ss (4.028 / 0.758 ns)
+     - +0.691 (sign-off, ss)
+     - 0
+     - +0.035 (sign-off, shift, ff); ECO search: -0.045 (shift, ff), 38 endpoints
+     - 0 at global route (run r15's)
+     - sign-off: 0 router violations, 0 DRC, LVS clean, 0 antenna nets; ECO antenna rounds 87, 13, 1 nets
+     - 709,988 (sign-off)
+     - r16_release.rst

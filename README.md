@@ -2,45 +2,45 @@
 
 The time-histogram cluster concentrator (TCC) of our timing-layer front-end ASIC, ported from IHP SG13G2 to sky130 as a second source. It takes hits from 512 channels on two lanes, fills a time histogram per region for every accepted crossing, finds up to four peaks per region, builds a cluster around each peak and sends the eight highest-energy clusters of each crossing to the link formatter. The sky130 block runs at 80.16 MHz on sky130_fd_sc_hd with six sky130_sram_1kbyte_1rw1r_32x256_8 macros, and the same RTL above the per-kit wrappers is synthesized on IHP SG13G2 as the reference.
 
-![Run r9, routed](runs/images/r9_routing_small.png)
+![Run r16, routed](runs/images/r16_routing_small.png)
 
-Run r9 after detailed routing, the ECO and finishing (ORFS's final routing picture, reduced): the six SRAMs in pink, the central band with lane 0 above lane 1, and the shared logic and the AHB side in the east bay. Run r9 is `make signoff` in one start from a clean checkout of commit 860d26a, the release run of release 1.0.
+Run r16 after detailed routing, the ECO and finishing (ORFS's final routing picture, reduced): the six SRAMs in pink, the central band with lane 0 above lane 1, and the shared logic and the AHB side in the east bay. Run r16 is the ECO and sign-off of commit 2efdcdc on run r15's routed database (`runs/r16_release.rst`).
 
-**Status: not signed off.** Release 1.0 (run r9) gives **SIGNOFF PASS** (`signoff run signoff/tcc.toml`, 29 passed): every mode and corner meets setup and hold, with zero router, DRC, LVS, antenna, slew and capacitance violations. The project's own clock-tree check fails at the slow corner: the core clock's insertion delay is 4.451 ns against 3.5 ns and its skew 0.893 ns against 0.6 ns, with extracted parasitics (met at tt and ff). Both figures stand in `signoff/pending`.
+**Status: not signed off.** The head's layout, run r16, gives **SIGNOFF PASS** (`signoff run signoff/tcc.toml --record` inside `make signoff`, 29 passed; with `--release` afterwards, 30 passed): every mode and corner meets setup and hold, with zero router, DRC, LVS, antenna, slew and capacitance violations. It carries the reset repairs of commit 3fee11a (the bridge's core side after a core reset) and both functional SDCs with `hresetn` released synchronously to `hclk`. The project's own clock-tree check fails at the slow corner: the core clock's insertion delay is 4.028 ns against 3.5 ns and its skew 0.758 ns against 0.6 ns, with extracted parasitics (met at tt and ff). Both figures stand in `signoff/pending`, so the block is not signed off although the sign-off command passes.
 
-**Release 1.1 was not made.** Its first release run, run r11 (`make signoff` in one start from a clean checkout of commit 6cf8ab8, with the new clock tree), gave **SIGNOFF FAIL**: 53 clock nets, among them the upper clock nets routed with the double-width, double-spacing rule, were open after detailed routing, although the router reported no violation (`runs/r11_release.rst`). Commit c62de7f turns the rule off. The second, run r12 (`make signoff` in one start from a clean checkout of c62de7f), routed to zero violations and passed the ECO without antenna nets, but stopped in finishing before sign-off: the ECO's repair had used a probe cell that the platform's dont-use list bars, and the supply check found it unconnected (PSM-0069, `runs/r12_release.rst`). Commit 0a89530 fixes the ECO and has not been run. Before detailed routing the new tree read 3.635 ns of insertion and 0.524 ns of skew at ss with placement parasitics and 3.665 / 0.505 ns with the router's parasitics in run r12 (`make clock-check CLOCK_RC=global_routing`; 3.658 / 0.508 ns with the rule in run r11), so its insertion delay misses 3.5 ns by at least 0.17 ns before extraction. The figures below stay those of run r9.
+Run r16 did not start from a clean checkout: its build folder was a copy of run r15's, whose stages up to routing have inputs of the same content as the head's, and make reran the ECO, finishing and sign-off (`runs/r16_release.rst`). Run r15 (`make signoff` in one start from a clean checkout, `runs/r15_release.rst`) gave SIGNOFF FAIL on two wire-bound slew nets and one crossing entry's name, which commits 36ec147 and 2efdcdc mend. A clean run of the head in one start has not been made.
 
-**The reset repairs are not laid out and signed off yet.** Commit 3fee11a changes the RTL (the bridge's core side after a core reset) and both functional SDCs (`hresetn` released synchronously to `hclk`). Run r13 (`make signoff` in one start from a clean checkout of 3fee11a, `runs/r13_release.rst`) routed to zero violations and was stopped in its ECO; its build folder was not kept. Run r14 (`make signoff` in one start from a clean checkout of 3f42ada, which has the same flow-stage inputs, `runs/r14_release.rst`) repeated it with the same figures at the tree, at global route and in the ECO's search (41 shift-mode endpoints, worst -0.046 ns at ff; none in functional mode), and was stopped by hand in the ECO's fourth antenna round to land this session. No layout of the current RTL has a sign-off verdict, and release 1.0 is built from older RTL and constraints.
+Release 1.0 (run r9, commit 860d26a) stays the release whose views and integration notes are documented; no release has been made from run r16. Release 1.1's first candidate, run r11, had 53 clock nets open under the double-width, double-spacing rule, which commit c62de7f turned off; its second, run r12, stopped in finishing at a probe cell that the ECO had used, which commit 0a89530 keeps out (`runs/r11_release.rst`, `runs/r12_release.rst`).
 
 ## Targets and results
 
-Every figure below comes from run r9 unless the row says otherwise. Its record is `runs/r9_release.rst`.
+Every figure below comes from run r16 unless the row says otherwise. Its record is `runs/r16_release.rst`, with run r15's (`runs/r15_release.rst`) for the stages up to routing; run r9's figures, those of release 1.0, are in `runs/r9_release.rst`.
 
 | Target (specification) | Result | Source |
 |---|---|---|
-| Core clock 80.16 MHz (12.475 ns), setup at ss, 1.60 V, 100 C with OCV and 0.37 ns uncertainty | func: +1.094 ns at ss (worst `u_lane0/u_histogram/u_bin_buffer/count_q[1]` to `u_lane0/u_input_buffer/hit_ready`), +3.850 ns at tt, +4.833 ns at ff; shift: +22.82 ns at ss. Met | sign-off |
+| Core clock 80.16 MHz (12.475 ns), setup at ss, 1.60 V, 100 C with OCV and 0.37 ns uncertainty | func: +0.691 ns at ss (worst `u_lane0/u_histogram/u_bin_buffer/count_q[0]` to `u_lane0/u_input_buffer/hit_ready`), +4.238 ns at tt, +4.922 ns at ff; shift: +22.63 ns at ss. Met | sign-off; `runs/r16_paths.txt` |
 | Fabric clock 50 MHz, 0.6 ns uncertainty | included in the figures above | sign-off |
-| Hold at ss and ff, 50 ps uncertainty | func: +0.426 ns at ss, +0.184 ns at tt, +0.092 ns at ff; shift: worst +0.037 ns at ff (`ahb_hsel` to `u_ahb_slave/state_q[0]`). Met; the ECO's hold search put one delay cell in front of `u_ahb_slave/state_q[1]` (shift, 0.030 ns before it) | sign-off; `runs/r9_paths.txt` |
-| Half-cycle SRAM read path | +4.118 ns (read port, worst of the six macros, `u_lane1/u_bank0_ram`) and +4.054 ns (calibration read-back, port 0 of `u_lane0/u_cal_ram`) at ss with sign-off's extracted parasitics; an estimate, since the SRAM Liberty is typical only | `make sram-read` |
-| SRAM read data held until captured (capture registers clocked ahead of the macro) | met: 0.530 ns to spare at ss, 0.196 ns at tt and 0.089 ns at ff, extracted parasitics | `make clock-check` |
+| Hold at ss and ff, 50 ps uncertainty | func: +0.494 ns at ss, +0.238 ns at tt, +0.127 ns at ff; shift: worst +0.035 ns at ff (`ahb_hwdata[24]` to `u_bridge/held_write_data_q[24]`). Met; the ECO's hold search put one delay cell in front of each of 38 shift-mode pins (worst -0.045 ns at ff before it) | sign-off; `runs/r16_paths.txt` |
+| Half-cycle SRAM read path | +4.202 ns (read port, worst of the six macros, `u_lane1/u_bank1_ram`) and +3.865 ns (calibration read-back, port 0 of `u_lane1/u_cal_ram`) at ss with sign-off's extracted parasitics; an estimate, since the SRAM Liberty is typical only | `make sram-read` |
+| SRAM read data held until captured (capture registers clocked ahead of the macro) | met: 0.397 ns to spare at ss, 0.126 ns at tt and 0.046 ns at ff, extracted parasitics | `make clock-check` |
 | One accepted crossing of up to 512 hits every 256 cycles | `bench_crossing_cycles` = 256 | sign-off |
-| About 36,000 cells, `PEAKS` 2 to 6 | 33,130 / 37,412 / 42,031 standard cells at `PEAKS` = 2 / 4 / 6 with ABC's delay mapping, `PEAKS` = 4 nearest. The layout mapping, whose adders use carry lookahead, gives 52,167 / 59,372 / 65,712, about 1.6 times as many. Run r9's layout netlist has 59,372 standard cells, 67,551 placed with the tree, repair and ECO | `make peaks-count` at commit 40cf6d9's RTL, not a run; sign-off |
-| Starting utilization 45%, outline 1.5 : 1 | 658,144 um2 of standard cells at the floorplan stage gives a core of 1,977.5 x 1,319.2 um (aspect 1.499) at 44.6%; die 1,997.78 x 1,340.96 um (2,678,943 um2, the locked limit is 2,679,000 um2); 716,625 um2 of cells at the end | floorplan document (Outline); sign-off |
-| Band density at placement about 65% at most | central band 56.4%, east bay 60.2% at placement (cells and taps); on the routed database 61.1% and 63.7%, with the tree, repair buffers and diodes | `make check-floorplan`, on `3_place.odb` and on `6_final.odb` (`CHECK_FLOORPLAN_ODB`) |
-| Core clock skew 0.6 ns, insertion delay 3.5 ns | insertion 4.451 ns at ss, 2.479 ns at tt, 1.601 ns at ff; skew 0.893, 0.507 and 0.325 ns, extracted parasitics. **Not met** at ss (run r8: 5.023 and 0.793 ns; run r7: 5.247 and 0.927 ns) | `make clock-check` |
-| Signals on met1 to met4, power on met4 and met5 | global route without overflow (met1 47.9%, met2 41.8%, met3 39.4%, met4 13.7%); detailed route: no violations after 22 iterations and two antenna rounds; the ECO routed its changes to zero in one attempt; sign-off: 0 router violations, 0 DRC, LVS clean, no net over the antenna ratio. Met | run r9 logs, sign-off |
-| Idle standard-cell power at most 15% of full load | 4.620 mW over the workload's idle window against 102.750 mW at full load: 4.5% (macros apart) | `make idle-power` |
-| Static IR drop 3% per rail, 5 mW per SRAM | VDD 0.388% (6.98 mV), VSS 0.380% (6.85 mV) at 151.4 mW, each met5 strap fed only at its west and east end (`signoff/power_sources.toml`) | sign-off |
-| Sign-off (`signoff run signoff/tcc.toml`) | SIGNOFF PASS, 29 passed (frozen, rebuilt, levels, faults and record not applicable) | sign-off |
-| Scan: 8 chains, own shift simulation on the final netlist | 8 chains shift their length, and the database matches the stitch report | `make scan-shift` |
+| About 36,000 cells, `PEAKS` 2 to 6 | 33,130 / 37,412 / 42,031 standard cells at `PEAKS` = 2 / 4 / 6 with ABC's delay mapping, `PEAKS` = 4 nearest. The layout mapping, whose adders use carry lookahead, gives 52,167 / 59,372 / 65,712, about 1.6 times as many. Run r16's layout netlist has 59,292 standard cells (`synth_cells`); sign-off counts 57,090 cells in the final netlist with buffers and ties aside | `make peaks-count` at commit 40cf6d9's RTL, not a run; sign-off |
+| Starting utilization 45%, outline 1.5 : 1 | 658,144 um2 of standard cells at the floorplan stage gives a core of 1,977.5 x 1,319.2 um (aspect 1.499) at 44.6%; die 1,997.78 x 1,340.96 um (2,678,943 um2, the locked limit is 2,679,000 um2); 709,988 um2 of cells at the end | floorplan document (Outline); sign-off |
+| Band density at placement about 65% at most | central band 56.2%, east bay 60.3% at placement (cells and taps); on the routed database 60.2% and 63.6%, with the tree, repair buffers and diodes | `make check-floorplan`, on `3_place.odb` and on `6_final.odb` (`CHECK_FLOORPLAN_ODB`) |
+| Core clock skew 0.6 ns, insertion delay 3.5 ns | insertion 4.028 ns at ss, 2.265 ns at tt, 1.473 ns at ff; skew 0.758, 0.447 and 0.278 ns, extracted parasitics. **Not met** at ss (run r9: 4.451 and 0.893 ns) | `make clock-check` |
+| Signals on met1 to met4, power on met4 and met5 | global route without overflow (met1 48.2%, met2 41.7%, met3 40.5%, met4 13.0%); detailed route: no violations after 13 iterations, with no antenna round in that stage; the ECO routed its changes to zero in one attempt, and its antenna rounds found 87, 13 and 1 nets, then none; sign-off: 0 router violations, 0 DRC, LVS clean, no net over the antenna ratio. Met | run r15 and r16 logs, sign-off |
+| Idle standard-cell power at most 15% of full load | 4.194 mW over the workload's idle window against 98.460 mW at full load: 4.3% (macros apart) | `make idle-power` |
+| Static IR drop 3% per rail, 5 mW per SRAM | VDD 0.388% (6.99 mV), VSS 0.385% (6.92 mV) at 147.1 mW, each met5 strap fed only at its west and east end (`signoff/power_sources.toml`) | sign-off |
+| Sign-off (`signoff run signoff/tcc.toml`) | SIGNOFF PASS, 29 passed (frozen, rebuilt, levels, faults and record not applicable); `signoff run signoff/tcc.toml --release --out build/signoff_release` in the same clone afterwards: SIGNOFF PASS, 30 passed | sign-off |
+| Scan: 8 chains, own shift simulation on the final netlist | 8 chains shift their length (seven of 1,846 or 1,847 flip-flops on the core clock, one of 89 on the fabric clock), and the database matches the stitch report | `make scan-shift` |
 | No control output unknown after reset (Icarus) | every control output known after reset | `make reset-x-netlist` |
-| IHP port check: no negative slack at slow, 1.08 V, 125 C before layout | +5.36 ns (core_clk), +8.12 ns (hclk); 64,439 standard cells against 59,372 on sky130, six SRAM macros apart in both; early sign-off passes | `make ihp-port-check`, `make ihp-early` |
-| Testbench coverage 90% of lines and branches | 99.62% lines, 99.00% branches | sign-off |
+| IHP port check: no negative slack at slow, 1.08 V, 125 C before layout | +5.360 ns (core_clk), +3.016 ns (hclk, worst endpoint `ahb_hreadyout`; run r9: +8.12 ns); 64,483 standard cells against 59,298 on sky130, six SRAM macros apart in both; early sign-off passes | `make ihp-port-check`, `make ihp-early` |
+| Testbench coverage 90% of lines and branches | 99.62% lines, 99.01% branches | sign-off |
 | Mutants | 27 of 30 caught, 19 of 20 control mutants; survivors examined in the verification document (Mutants) | sign-off |
 
 ## Release 1.0
 
-Release 1.0 is built from commit 860d26a, and its release run is run r9: `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in one start from a clean checkout of that commit, 2 h 12 min. The head's flow has changed since (the clock tree, global routing, the ECO, the views and the clock check) and has not passed sign-off.
+Release 1.0 is built from commit 860d26a, and its release run is run r9: `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in one start from a clean checkout of that commit, 2 h 12 min. The head's RTL, constraints and flow have changed since (the reset repairs, the clock tree, global routing, the route stage's antenna rounds, the ECO, the views and the clock check); the head's layout passes sign-off in run r16, which is not a release run.
 
 | Check | Verdict in run r9, as printed |
 |---|---|
@@ -59,13 +59,13 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs four parallel groups: `signoff run signoff/tcc.toml --only lock,design,bench,mutants` and, beside it, `--only coverage` (line and branch coverage of the testbench, which builds a bench of its own); the lane-hold self-test of the testbench; the sky130 flow through global placement with the constraint, macro and supply checks, then `signoff run --early` on the placed database, the constraint gate's self-test on two bad constraint files, and the project's floorplan check with its self-test; and the IHP synthesis with `signoff run --early`, the port check, and the self-tests of the IHP port check, the clock-tree check, the idle-power check and the views check. CI's global placement is not timing-driven (`GPL_TIMING_DRIVEN=0`, passed by `scripts/ci_steps.sh`), unlike `make place`, because its checks concern constraints, macros, supplies and the floorplan, and timing-driven global placement alone took 23 minutes in run r8; the placed database of CI is therefore not the one that the layout is built from. A dry run of commit 860d26a in a clean clone with an empty HOME took 648 s (11 minutes), 13 steps passed, while run r9's placement shared the machine; CI's placement step, synthesis to global placement, took 134 s of it. The last dry run, of commit 54dfaba, passed 15 steps in 1,417 s (24 minutes) while run r13's detailed routing shared the machine; the testbench and mutants step printed 1,417 s, the longest, and the coverage step beside it 644 s (99.62% of lines, 99.01% of branches; mutants 27 of 30 and 19 of 20). No full dry run was made of the later commits. For commit d3c54aa, whose testbench adds the calibration-write sweep, the function group's two steps were run beside run r14's antenna rounds (`signoff run signoff/tcc.toml --only lock,design,bench,mutants -j 4` and `--only coverage -j 3`, each with its own `--out`): lock, design, bench (15 of 15) and mutants (27 of 30, 19 of 20) passed in 1,292 s, coverage passed in 570 s (99.62% of lines, 99.01% of branches). Before coverage joined, the dry run of commit 27ed4d1 passed 13 steps in 1,197 s beside run r12's detailed routing. It prints one line per step and a closing `N passed, N failed`.
+It runs four parallel groups: `signoff run signoff/tcc.toml --only lock,design,bench,mutants` and, beside it, `--only coverage` (line and branch coverage of the testbench, which builds a bench of its own); the lane-hold self-test of the testbench; the sky130 flow through global placement with the constraint, macro and supply checks, then `signoff run --early` on the placed database, the constraint gate's self-test on two bad constraint files, and the project's floorplan check with its self-test; and the IHP synthesis with `signoff run --early`, the port check, and the self-tests of the IHP port check, the clock-tree check, the idle-power check and the views check. CI's global placement is not timing-driven (`GPL_TIMING_DRIVEN=0`, passed by `scripts/ci_steps.sh`), unlike `make place`, because its checks concern constraints, macros, supplies and the floorplan, and timing-driven global placement alone took 23 minutes in run r8; the placed database of CI is therefore not the one that the layout is built from. The last dry run, of commit a3de64f in a clean clone with an empty HOME, passed 15 steps in about 1,092 s (18 minutes) while run r15's detailed routing shared the machine; the testbench and mutants step printed 1,092 s, the longest, the coverage step 540 s, and CI's placement step 313 s. Later commits change the ECO, one crossing entry of `signoff/tcc.toml`, records and documents; they were not dry-run in CI. It prints one line per step and a closing `N passed, N failed`.
 
 The whole layout and its sign-off are built by
 
     make signoff
 
-which runs the flow from synthesis to GDS (`make place`, `cts`, `global-route`, `route`, `eco`, `gds` on the way; `eco` repairs slew and capacitance on the routed database, with parasitics extracted from its wires, puts delay cells in front of the register pins whose hold slack it finds under 0.05 ns at ss, tt or ff in either mode on the database it is given, routes the changed nets again and repairs antennas until none is left), then `signoff run signoff/tcc.toml` in both modes, the IHP reference's early run, and the project's own checks: the scan shift simulation through every chain on the final database, the four-state reset simulation on the final netlist, the idle power ratio, the clock tree check at ss, tt and ff, the SRAM read paths (`make sram-read`), the floorplan check, the IHP port check, and the hand-off views. It prints one line per step into `build/signoff/results.txt`. Stages are saved under `build/` and rerun only when the content of their inputs changes, at a fixed `NUM_CORES` of 8. In run r9, one start from a clean checkout, the whole of `make signoff` took 2 h 12 min on this machine: 16 minutes to detailed placement, 3 for the tree, 7 for global routing, 1 h 5 min in detailed routing, 13 for the ECO, 2 for finishing and 26 for the sign-off steps.
+which runs the flow from synthesis to GDS (`make place`, `cts`, `global-route`, `route`, `eco`, `gds` on the way; `eco` repairs slew and capacitance on the routed database, with parasitics extracted from its wires (sizing a driver up one step, or, where the farthest load lies over 1,000 um from the driver, putting a buffer halfway), puts delay cells in front of the register pins whose hold slack it finds under 0.05 ns at ss, tt or ff in either mode on the database it is given, routes the changed nets again and repairs antennas until none is left; the route stage itself repairs no antenna after detailed routing), then `signoff run signoff/tcc.toml` in both modes, the IHP reference's early run, and the project's own checks: the scan shift simulation through every chain on the final database, the four-state reset simulation on the final netlist, the idle power ratio, the clock tree check at ss, tt and ff, the SRAM read paths (`make sram-read`), the floorplan check, the IHP port check, and the hand-off views. It prints one line per step into `build/signoff/results.txt`. Stages are saved under `build/` and rerun only when the content of their inputs changes, at a fixed `NUM_CORES` of 8. In run r15, one start from a clean checkout, `make signoff` took 3 h 44 min on this machine (18:50 to 22:34): 28 minutes to global routing (global placement 14 minutes), 1 h 11 min in the route stage, 1 h 19 min in the ECO, 3 minutes of finishing and 43 minutes of sign-off steps (`signoff run` 23 minutes). Run r16's ECO, with the halfway buffers, took 1 h 9 min and its sign-off steps about 40 minutes. Run r9, before the new clock tree, took 2 h 12 min in all.
 
 `make views` writes the hand-off views into `build/views/` from the final database, one OpenROAD session a corner and a mode. Run r9 wrote all of them:
 
@@ -107,17 +107,16 @@ The RTL is frozen at commit b6c741b (specification, RTL freeze). A later change 
 
 ## Open items
 
-What runs r9 and r11 left open and what we know of its cause. The project's own misses stand in `signoff/pending`.
+What the runs left open and what we know of its cause. The project's own misses stand in `signoff/pending`.
 
-- Run r14 (the reset repairs, `runs/r14_release.rst`): routed to zero violations with no overflow at global route; stopped in the ECO's fourth antenna round (the rounds found 14, 12 and 4 nets). Its build folder holds the routed database, and `make signoff` in a checkout with the same stage inputs restarts the ECO from it. A whole run took about 5 h 30 min to that point on this machine (detailed routing about 2 h, each antenna or ECO reroute 15 to 30 minutes), more than one session's landing window. The head has no sign-off.
+- Core clock at ss (`make clock-check`, run r16): insertion delay 4.028 ns against 3.5 ns and skew 0.758 ns against 0.6 ns, extracted parasitics; met at tt (2.265 and 0.447 ns) and ff (1.473 and 0.278 ns). The latest sink is the SRAM clock pin `u_lane0/u_bank1_ram/u_macro/clk1`, the earliest `u_registers/clusters_q[4]` at 3.270 ns. The tree of commit 46369a7 read 3.610 ns at its own stage on placement estimates, so extraction adds about 0.4 ns; which of its stages take that was not read. Run r9's tree (4.451 and 0.893 ns) and its three attempts are recorded in `runs/r9_tree_trials.rst`.
+- No clean run of the head in one start: run r16 reran the ECO, finishing and sign-off on a copy of run r15's build folder (same stage inputs by content up to routing), and run r15, the clean one, failed sign-off on what commits 36ec147 and 2efdcdc mend.
+- The ECO repairs slew and capacitance before its antenna rounds, and the diodes that the rounds add (362 in run r16) are not judged by the ECO's repair; its extraction afterwards and sign-off found no pin over the limits in run r16 (worst slew 1.413 ns at ss, at an SRAM address pin). Each antenna round of the ECO reroutes over the whole die and took 15 to 18 minutes, about 3.5 of them in pin access, even for one net.
 - In the first core edge of a core reset, before the synchronous reset reaches it, the bridge's core side can start a void access: the request synchronizer resets to one and the flag that it has seen the request low is still set, so the access carries whatever address and data the bridge holds. The `core_reset` run's calibration-write sweep meets it: with trace lines added to the testbench (not committed), one run counted 205 such accesses that carried a sweep write's new address and data, and in every write whose pulse fell before its data was taken the word kept its old value (160 of 160), as the TCC interface requires. By reasoning, not by a trace, the lanes are in reset when the access would reach them. The same sweep fails on the RTL before commit 3fee11a (8 of the 160 took the new word, with the register sweep left out so that the run reached it). The access itself remains in the RTL, and its harmlessness rests on the reset's timing at the lanes, which the sweep samples at 24 core clock phases and four pulse widths.
-- Run r11 (release 1.1 candidate, `runs/r11_release.rst`): 53 clock nets open after detailed routing with the double-width, double-spacing rule on the upper clock nets; the router's count showed none. The cause was not found (a trial with the rule, n12, was stopped before routing to free the machine for run r12); the rule is off unless `TCC_CLOCK_NDR=1` (commit c62de7f).
-- Run r12 (release 1.1 candidate, `runs/r12_release.rst`): stopped in finishing on PSM-0069 at a `probec_p_8` that the ECO's repair used; commit 0a89530 sets the dont-use list in the ECO and has not been run. Release 1.0 stands.
-- The ECO now counts hold delay cells per corner (commits a5cf20b and 6cf8ab8); run r11 put one cell in front of each of 51 pins and run r12 in front of each of 45 shift-mode pins (worst -0.314 ns at ss, -0.199 ns at ff), but no sign-off shows yet whether they were enough.
-
-- Core clock at ss (`make clock-check`): insertion delay 4.451 ns against 3.5 ns and skew 0.893 ns against 0.6 ns, extracted parasitics; met at tt (2.479 and 0.507 ns) and ff. Commit 236574b rebuilt the tree's upper levels to the delay budget of the floorplan document (Clocks), which took 0.57 ns off run r8's insertion delay. The root, the gate and the leaves now meet their budget, but the three stages between the gate and the leaves take 0.65 to 0.82 ns each at ss against about 0.4 ns, because each of their nets spans a lane of the die's width. The SRAM clock pins, one clkbuf_4 behind their capture registers' leaf on purpose, set the latest arrival (4.451 ns), and the earliest sink, a free-branch register at 3.558 ns, lies within the balancer's 0.30 ns threshold of the latest register leaf, so the skew counts the threshold and the SRAM pins' 0.28 ns together (trial u9: letting the balancer converge left the skew unchanged). Three attempts are recorded (`runs/r9_tree_trials.rst`); the next step is more buffers in parallel at each middle level, so that each net carries about half today's wire.
-- Shift-mode hold at ff has +0.037 ns at `ahb_hsel` to `u_ahb_slave/state_q[0]`, an input port, which the ECO's search (0.05 ns margin, on the database before the ECO) did not reach. It passes, with little to spare.
+- Run r11 (`runs/r11_release.rst`): 53 clock nets open after detailed routing with the double-width, double-spacing rule on the upper clock nets; the router's count showed none. The cause was not found; the rule is off unless `TCC_CLOCK_NDR=1` (commit c62de7f), and runs r15 and r16 routed without it.
+- Shift-mode hold at ff has +0.035 ns at `ahb_hwdata[24]` to `u_bridge/held_write_data_q[24]`, from an input port, which the ECO's search (0.05 ns margin, register pins on the database before the ECO) did not list. It passes, with little to spare.
 - The SRAM read figures rest on the macro's typical-only Liberty view (the design review, finding 7).
-- The Liberty views' clock tree path for `core_clk` (2.35 ns at ss, run r9) is below the clock check's arrivals, and the two have not been reconciled (integration notes, What was not checked).
+- The Liberty views' clock tree path for `core_clk` (2.35 ns at ss, run r9) is below the clock check's arrivals, and the two have not been reconciled (integration notes, What was not checked). Run r16's views were written by `make views` and not read.
+- The integration notes and the views of release 1.0 describe run r9's database; they have not been redone for run r16.
 - The GDS has no metal fill, and sign-off did not check density.
-- `make views` lists 22 signal pins without antenna data (tie-driven outputs and an unread input).
+- `make views` listed 22 signal pins without antenna data in run r9 (tie-driven outputs and an unread input); run r16's list was not read.
