@@ -29,7 +29,8 @@ Times from the stage logs (``Elapsed time``) and the log files' times.
        iteration, 0 after 13; no antenna round (a3de64f); 76 nets over the
        antenna ratio left for the ECO (drt_antennas.log)
    ECO 20:29 to 21:48 (1 h 19 min), finishing to 21:51
-   sign-off steps 21:51 to 22:15 (signoff run 1,392 s)
+   sign-off steps 21:51 to 22:34 (signoff run 1,392 s, then the clock check,
+       idle power 498 s and SRAM read)
 
 Global placement, the tree and global routing took about half as long as in run r14 (24 min 37 s, 8 min 7 s, 16 min 53 s), with the same figures at each stage; run r14 shared the machine with testbench and function runs, and this run with the CI dry run only during detailed routing. The tree stage repeats runs r13 and r14: latest sink 3.610 ns at ss on placement estimates, 115 balancing buffers, the twelve SRAM clock pins 0.016 to 0.104 ns after their latest capture register (FLW-0922).
 

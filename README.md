@@ -59,7 +59,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs four parallel groups: `signoff run signoff/tcc.toml --only lock,design,bench,mutants` and, beside it, `--only coverage` (line and branch coverage of the testbench, which builds a bench of its own); the lane-hold self-test of the testbench; the sky130 flow through global placement with the constraint, macro and supply checks, then `signoff run --early` on the placed database, the constraint gate's self-test on two bad constraint files, and the project's floorplan check with its self-test; and the IHP synthesis with `signoff run --early`, the port check, and the self-tests of the IHP port check, the clock-tree check, the idle-power check and the views check. CI's global placement is not timing-driven (`GPL_TIMING_DRIVEN=0`, passed by `scripts/ci_steps.sh`), unlike `make place`, because its checks concern constraints, macros, supplies and the floorplan, and timing-driven global placement alone took 23 minutes in run r8; the placed database of CI is therefore not the one that the layout is built from. The last dry run, of commit a3de64f in a clean clone with an empty HOME, passed 15 steps in about 1,092 s (18 minutes) while run r15's detailed routing shared the machine; the testbench and mutants step printed 1,092 s, the longest, the coverage step 540 s, and CI's placement step 313 s. Later commits change the ECO, one crossing entry of `signoff/tcc.toml`, records and documents; they were not dry-run in CI. It prints one line per step and a closing `N passed, N failed`.
+It runs four parallel groups: `signoff run signoff/tcc.toml --only lock,design,bench,mutants` and, beside it, `--only coverage` (line and branch coverage of the testbench, which builds a bench of its own); the lane-hold self-test of the testbench; the sky130 flow through global placement with the constraint, macro and supply checks, then `signoff run --early` on the placed database, the constraint gate's self-test on two bad constraint files, and the project's floorplan check with its self-test; and the IHP synthesis with `signoff run --early`, the port check, and the self-tests of the IHP port check, the clock-tree check, the idle-power check and the views check. CI's global placement is not timing-driven (`GPL_TIMING_DRIVEN=0`, passed by `scripts/ci_steps.sh`), unlike `make place`, because its checks concern constraints, macros, supplies and the floorplan, and timing-driven global placement alone took 23 minutes in run r8; the placed database of CI is therefore not the one that the layout is built from. The last dry run, of commit 8b86fa2 in a clean clone with an empty HOME and the machine otherwise idle, passed 15 steps in about 940 s (16 minutes); the testbench and mutants step printed 938 s, the longest, the coverage step 435 s, and CI's placement step 191 s. The dry run before it, of commit a3de64f beside run r15's detailed routing, passed 15 steps in about 1,092 s. The commits after 8b86fa2 change records and documents only and were not dry-run. It prints one line per step and a closing `N passed, N failed`.
 
 The whole layout and its sign-off are built by
 
